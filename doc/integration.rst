@@ -49,14 +49,16 @@ port        clock or reset                   notes
 ``rst_n``   ``clk`` domain, active low,      at least 16 ``clk`` cycles, with
             asserted asynchronously          ``clk`` running
 ``hresetn`` ``hclk`` domain, active low,     at least 4 ``hclk`` cycles, with
-            asserted asynchronously          ``hclk`` running
+            released synchronously to        ``hclk`` running
+            ``hclk``
 =========== ================================ =====================================
 
-Both resets are synchronized inside the block, so you can drive them from
-any source. Either can be asserted alone. The AHB slave takes its first
-transfer at the third rising ``hclk`` edge after ``hresetn`` rises and
-ignores earlier ones, so release the reset of the AHB master at least two
-``hclk`` cycles after ``hresetn``. A ``rst_n`` reset abandons the
+``rst_n`` is synchronized inside the block, so you can drive it from any
+source. Drive ``hresetn`` from the bus's own reset, which AHB-Lite releases
+synchronously to ``hclk``. It has the 1.0 ns input budget of the other bus
+inputs. The AHB slave takes a transfer at the first rising ``hclk`` edge
+after ``hresetn`` rises, so the master can start as soon as it leaves
+reset. Either reset can be asserted alone. A ``rst_n`` reset abandons the
 running frame and withdraws a beat that waits for ``m_axis_tready``, so
 assert it only with the DMA stopped or reset with it. In functional mode
 tie ``scan_en`` and ``test_mode`` to 0. In scan test, ``test_mode`` 1 takes

@@ -29,7 +29,7 @@ port                dir   width clock  edge  use
 ``rst_n``           in    1     async  south reset of the ``clk`` domain, active low
 ``hclk``            in    1            north fabric clock, 400 MHz (2.5 ns), asynchronous
                                              to ``clk``
-``hresetn``         in    1     async  north reset of the ``hclk`` domain, active low
+``hresetn``         in    1     hclk   north reset of the ``hclk`` domain, active low
 ``sym_valid``       in    4     clk    west  word valid, stream s in bit s
 ``sym_ready``       out   4     clk    west  word ready, stream s in bit s
 ``sym_data``        in    128   clk    west  symbol word of stream s in bits 32s+31:32s
@@ -391,10 +391,14 @@ Only one tile per frame is saved, so two saves never meet.
 Resets
 ------
 
-Each domain has its own asynchronous, active-low reset. Each is asserted
-asynchronously through a two-flop synchronizer in its own domain and is
-released at the second rising edge of its clock after the pin rises. The
-clock of a domain must run while its reset is asserted. Either reset can
+Each domain has its own active-low reset. ``rst_n`` is asynchronous. It
+is asserted asynchronously through a two-flop synchronizer and released at
+the second rising ``clk`` edge after the pin rises. ``hresetn`` may be
+asserted at any time and must be released synchronously to ``hclk``, as
+AHB-Lite specifies. The slave samples it at every rising ``hclk`` edge, so
+the slave's outputs take their reset values at the first edge with
+``hresetn`` low. The clock of a domain must run while its reset is
+asserted. Either reset can
 be asserted alone, or both together, at any time.
 
 .. list-table::
@@ -433,7 +437,8 @@ each engine takes its reset. The 16-cycle minimum covers the synchronizer
 drives the engines (1), the engine's own reset stage (1) and the boundary
 registers on both sides (2), which add up to 7 cycles, and leaves more than
 that again as margin. The 4-cycle minimum
-of ``hresetn`` covers its synchronizer and the slave's registers.
+of ``hresetn`` lets the slave's registers take the reset and flushes the
+slave's synchronizers of the acknowledge, status and interrupt levels.
 
 After ``rst_n`` rises, the slave sees the ``clk`` domain out of reset no
 earlier than 2 ``hclk`` cycles and no later than 3 ``clk`` cycles plus 3
@@ -447,10 +452,11 @@ reset in any case. A frame that runs when ``rst_n`` falls is abandoned, no
 FRAME_DONE is set, and the DMA sees its last tiles cut short. Assert
 ``rst_n`` only with the DMA stopped, or reset it as well.
 
-After ``hresetn`` rises, the slave takes its first address phase at the
-third rising ``hclk`` edge. A transfer whose address phase comes at the
-first or second edge is ignored (OKAY with no wait state, no effect, and
-read data with no meaning). An access that was in progress when ``hresetn`` fell has taken
+``hresetn`` must be released synchronously to ``hclk``, as AHB-Lite
+requires, and meet the input budget of the other bus inputs. The slave
+takes it as a synchronous reset, so it takes an address phase at the first
+rising ``hclk`` edge after the release, and a transfer there works as any
+other. An access that was in progress when ``hresetn`` fell has taken
 effect in full (a WINDOW_DATA access with its WINDOW_ADDR increment) or not
 at all. Before its first request after the reset,
 the slave waits for the ``clk`` domain's acknowledge of the earlier request

@@ -335,12 +335,15 @@ data need no more. No other path crosses between the clocks.
 Resets
 ------
 
-``rst_n`` and ``hresetn`` are asynchronous inputs. Each passes a
-``reset_sync`` in its own domain, which asserts at once and releases at the
-second rising edge of its clock, and then acts as a synchronous reset,
-because the ASAP7 scan flop has no asynchronous reset. The reset
-synchronizers are the only flops with an asynchronous reset, and with
-``test_mode`` 1 they are bypassed so that the tester controls the resets.
+``rst_n`` is an asynchronous input. It passes a ``reset_sync``, which
+asserts at once and releases at the second rising ``clk`` edge, and then
+acts as a synchronous reset, because the ASAP7 scan flop has no
+asynchronous reset. The synchronizer's two flops are the only ones with an
+asynchronous reset, and with ``test_mode`` 1 it is bypassed so that the
+tester controls the reset. AHB-Lite releases ``hresetn`` synchronously to
+``hclk``, so the slave takes the pin as a synchronous reset with no
+synchronizer, and takes an address phase at the first edge after the
+release.
 The engines take a registered copy of the ``clk`` domain's reset, and each
 engine registers it once more before use.
 

@@ -70,19 +70,20 @@ set_input_delay {*}$fabric -min 0 [get_ports {scan_in[19]}]
 set_output_delay {*}$fabric -max 200 [get_ports {scan_out[19]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[19]}]
 
-# Asynchronous resets
-# Each reset asserts at any time and is released through its own domain's synchronizer, so it is timed
-# against its clock only to be bounded.
+# Core reset
+# rst_n asserts at any time and is released through the core's synchronizer, so it is timed against
+# clk only to be bounded.
 set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$fabric 0 [get_ports hresetn]
 # Bound rst_n to one core period, so that its assertion reaches both synchronizer stages in one cycle.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] 1005
 # Drop the removal check of rst_n, because release is resynchronized.
 set_false_path -hold -from [get_ports rst_n]
-# Bound hresetn to one fabric period, so that its assertion reaches both synchronizer stages in one cycle.
-set_max_delay -ignore_clock_latency -from [get_ports hresetn] 2500
-# Drop the removal check of hresetn, because release is resynchronized.
-set_false_path -hold -from [get_ports hresetn]
+
+# Fabric reset
+# AHB-Lite releases hresetn synchronously to hclk, and the slave takes it as a synchronous reset, so
+# it has the budget of the other bus inputs.
+set_input_delay {*}$fabric -max 1000 [get_ports hresetn]
+set_input_delay {*}$fabric -min 0 [get_ports hresetn]
 
 # Clock domain crossings
 # Bound clk to hclk paths to one core period. They are handshake and held data read through two-stage

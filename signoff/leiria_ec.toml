@@ -88,9 +88,9 @@ name = "fakeram_256x64"
 # Resets
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "hresetn"]
+from = ["rst_n"]
 modes = ["func"]
-reason = "asynchronous resets of the two domains, each released through its own two-flop synchronizer"
+reason = "asynchronous core reset, released through its two-flop synchronizer; hresetn is released synchronously to hclk and timed as a bus input"
 
 [[crossing]]
 scheme = "other"

@@ -32,22 +32,16 @@ module leiria_ec (
     output wire [19:0]  scan_out
 );
 
-    // Synchronize the resets
+    // Synchronize the core reset
+    // hresetn needs no synchronizer, because AHB-Lite releases it synchronously to hclk. The
+    // slave then takes an address phase at the first edge after the release.
     wire core_rst_n;
-    wire fabric_rst_n;
 
     reset_sync u_core_reset (
         .clk         (clk),
         .async_rst_n (rst_n),
         .test_mode   (test_mode),
         .sync_rst_n  (core_rst_n)
-    );
-
-    reset_sync u_fabric_reset (
-        .clk         (hclk),
-        .async_rst_n (hresetn),
-        .test_mode   (test_mode),
-        .sync_rst_n  (fabric_rst_n)
     );
 
     // Engine boundary nets
@@ -390,7 +384,7 @@ module leiria_ec (
 
     ahb_slave u_ahb (
         .hclk              (hclk),
-        .hresetn           (fabric_rst_n),
+        .hresetn           (hresetn),
         .hsel              (s_ahb_hsel),
         .haddr             (s_ahb_haddr),
         .htrans            (s_ahb_htrans),
