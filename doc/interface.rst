@@ -105,15 +105,17 @@ bits    field        meaning
 18:15   symbol       the coded symbol s, 0 to N-1
 19      raw          1 codes the bit ``sym_data[15]`` at probability one half
 20      last         1 on the final word of the tile
-21      reserved     kept for disable_cdf_update, carried to the engine, no effect
+21      reserved     ignored, the block sends the frame's DISABLE_CDF_UPDATE to
+                     the engine in this bit (added by the late ECO)
 23:22   derive       00 normal, 01 split_or_horz, 10 split_or_vert, 11 normal
 31:24   reserved     no effect
 ======= ============ ================================================================
 
 A normal word (raw 0, derive 00 or 11) reads its row, codes symbol s with
-the lane's CDF, adapts the lane and writes the row back. The row field
-always names a valid row. The other fields have these outcomes, none of
-which raises an error:
+the lane's CDF, adapts the lane and writes the row back. In a frame with
+DISABLE_CDF_UPDATE set, it codes s the same way but writes nothing back.
+The row field always names a valid row. The other fields have these
+outcomes, none of which raises an error:
 
 ============================ ===================================================
 case                         outcome
@@ -128,7 +130,9 @@ derive 11                    taken as 00, a normal symbol
 raw 1                        row, lane, size, derive and ``sym_data[18:16]``
                              are ignored, no row is read or written
 raw 1 with derive 01 or 10   raw, the derive field is ignored
-bits 21 and 31:24            no effect in any word
+bit 21                       no effect, replaced by DISABLE_CDF_UPDATE
+                             (added by the late ECO)
+bits 31:24                   no effect in any word
 ============================ ===================================================
 
 A raw word codes ``sym_data[15]`` as a symbol of a two-symbol alphabet with
@@ -281,8 +285,7 @@ address name             access fields
 0x004   CONTROL          WO     [0] FRAME_START, write 1 to start a frame,
                                 reads 0
 0x008   FRAME_CONFIG     RW     [9:0] TILE_COUNT, [25:16] UPDATE_TILE,
-                                [28] INIT_BANK, [29] reserved for
-                                DISABLE_CDF_UPDATE (reads 0, writes ignored)
+                                [28] INIT_BANK, [29] DISABLE_CDF_UPDATE
 0x00C   STATUS           RO     [0] FRAME_BUSY, [1] SAVE_BUSY, [2] LOAD_BUSY,
                                 [7:4] ENGINE_IDLE, bit e for engine e
 0x010   IRQ_STATUS       RW1C   [0] FRAME_DONE
@@ -300,6 +303,11 @@ running frame, because FRAME_START takes a copy.
   context is saved. With UPDATE_TILE >= TILE_COUNT, no tile is saved.
 - INIT_BANK names the context (0 or 1) that every tile of the frame loads.
   The saved context goes to context 1 - INIT_BANK.
+- DISABLE_CDF_UPDATE (added by the late ECO) is AV1's disable_cdf_update
+  of the frame. It resets to 0 and reads back as written. When a frame
+  starts with it set, no symbol of the frame adapts a CDF, and the coded
+  bytes are those of AV1 with disable_cdf_update = 1. A write during a
+  frame takes effect at the next accepted FRAME_START.
 
 STATUS shows the ``clk`` domain at the moment the read is carried out.
 FRAME_BUSY is 1 from an accepted FRAME_START until the frame is done.
@@ -329,9 +337,9 @@ Frames
 
 A write of 1 to CONTROL.FRAME_START is accepted only when FRAME_BUSY and
 SAVE_BUSY are 0, every ENGINE_IDLE bit is 1 and TILE_COUNT is not 0. An
-accepted start copies TILE_COUNT, UPDATE_TILE and INIT_BANK, restarts the
-tile numbering of every stream and sets FRAME_BUSY. A start that is not
-accepted gets ERROR and changes nothing.
+accepted start copies TILE_COUNT, UPDATE_TILE, INIT_BANK and
+DISABLE_CDF_UPDATE, restarts the tile numbering of every stream and sets
+FRAME_BUSY. A start that is not accepted gets ERROR and changes nothing.
 
 Each engine then runs its tiles in order. For each tile it loads context
 INIT_BANK, takes the tile's words from its stream, and sends the tile on
@@ -339,6 +347,16 @@ INIT_BANK, takes the tile's words from its stream, and sends the tile on
 context 1 - INIT_BANK, with every counter slot (bits 63:58 of each quarter)
 cleared and all other bits as the tile left them. The engine loads its
 next tile only after that save has finished.
+
+In a frame with DISABLE_CDF_UPDATE set (added by the late ECO), the update
+tile leaves its rows as loaded, so the save writes every row of context
+INIT_BANK into context 1 - INIT_BANK with its counter slots cleared and all
+other bits unchanged. The next frame thus starts from the initial CDFs of
+this one, which is what AV1 requires, because disable_cdf_update = 1 forces
+disable_frame_end_update_cdf = 1 (AV1 Bitstream and Decoding Process
+Specification, section 5.9.2, uncompressed_header). If you do not need the
+copy, set UPDATE_TILE >= TILE_COUNT to skip the save and keep INIT_BANK
+for the next frame.
 
 The frame is done when the last data beat and the patch record of every
 tile have been transferred on ``m_axis_`` and the save, if any, has written
@@ -542,10 +560,21 @@ drives ``bs_valid`` in cycle t unless ``bs_ready`` was high in cycle t-2.
 Symbol words and byte stream
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``sym_data`` is the symbol word above. The first word of a tile may follow
-the previous tile's ``last`` word in the next cycle. At the engine, a tile
-that follows another with no load between starts from the rows as the
-previous tile left them. The range coder restarts at every tile.
+``sym_data`` is the symbol word above, with bit 21 as the frame's
+disable_cdf_update (added by the late ECO). A normal word with bit 21 set
+is coded as usual but neither writes its adapted row back (CDF values and
+counter) nor sets the forward valid bit, so the next symbol on the same row
+reads the row from the bank. Raw and derive words are not affected. The
+engine keeps bit 21 of the latest word at its port and applies it to every
+symbol that it codes, so bit 21 may change only in a word driven while
+``st_idle`` is 1 and no symbol word has been driven in the 2 cycles before
+(the condition of a load). The top changes it only at a frame start, when
+every engine is drained.
+
+The first word of a tile may follow the previous tile's ``last`` word in
+the next cycle. At the engine, a tile that follows another with no load
+between starts from the rows as the previous tile left them. The range
+coder restarts at every tile.
 
 ``bs_`` carries the tile's bytes in order, up to four a beat. ``bs_keep``
 is 4'b0001, 4'b0011, 4'b0111 or 4'b1111 and is never 0 on a valid beat. A

@@ -120,12 +120,14 @@ Forwarding
 The merged-row register has a valid bit. It is set when a symbol that
 writes its row registers the merged row, behind the single enable
 ``forward_enable``, and is cleared after the write, by a load, by a save
-and by a reset. Symbol k+1 (normal or derive) takes the merged row of
-symbol k when the valid bit is set, both name the same row, and k+1 issues
-exactly two cycles after k. The compare is on the row number alone, not
-the lane, because the write-back writes the whole row. A symbol that issues
-four or more cycles after k reads the written row from the bank, so a raw
-symbol between two symbols on one row needs no forward.
+and by a reset. With disable_cdf_update set, ``forward_enable`` stays 0
+(added by the late ECO), so the next symbol on the row reads the bank.
+Symbol k+1 (normal or derive) takes the merged row of symbol k when the
+valid bit is set, both name the same row, and k+1 issues exactly two cycles
+after k. The compare is on the row number alone, not the lane, because the
+write-back writes the whole row. A symbol that issues four or more cycles
+after k reads the written row from the bank, so a raw symbol between two
+symbols on one row needs no forward.
 
 CDF bank
 ~~~~~~~~
@@ -159,7 +161,11 @@ A lane that holds a valid CDF (*Leiria-EC ports and registers*) keeps one. The m
 lane's values and counter replaced, and it is written back at the odd edge
 behind the single enable ``writeback_enable``, which is 1 for a normal
 symbol and 0 for raw and derive symbols. Bits outside the lane are written
-back unchanged.
+back unchanged. A normal symbol coded while the engine holds
+disable_cdf_update (bit 21 of the symbol word, added by the late ECO)
+still computes the merged row, but ``writeback_enable`` and
+``forward_enable`` are both 0, so the bank keeps the row as loaded and its
+counter is not stepped.
 
 Derive symbols (split_or_horz and split_or_vert) form psum from the lane in
 cycle 1 and code one bit with c[0] = 32768 - psum, as *Leiria-EC ports and registers*
@@ -243,15 +249,15 @@ Frame operation
 ~~~~~~~~~~~~~~~
 
 A frame starts with an accepted FRAME_START, which copies TILE_COUNT,
-UPDATE_TILE and INIT_BANK and clears each stream's tile count. For each
-tile of engine e (tiles e, e+4, e+8 and so on below TILE_COUNT), the
-distributor runs one sequence: request a load, pass stream e's words into
-the engine once the load has finished and until the word with ``last`` has
-passed, wait for ``st_tile_done``, and, if the tile's number equals
-UPDATE_TILE, request a save and wait until it has sent row 511. The next
-tile of that engine then begins with its load. The frame is done when every
-tile's last data beat and patch record are out and the save, if any, has
-written row 511.
+UPDATE_TILE, INIT_BANK and DISABLE_CDF_UPDATE and clears each stream's tile
+count. For each tile of engine e (tiles e, e+4, e+8 and so on below
+TILE_COUNT), the distributor runs one sequence: request a load, pass stream
+e's words into the engine once the load has finished and until the word
+with ``last`` has passed, wait for ``st_tile_done``, and, if the tile's
+number equals UPDATE_TILE, request a save and wait until it has sent row
+511. The next tile of that engine then begins with its load. The frame is
+done when every tile's last data beat and patch record are out and the
+save, if any, has written row 511.
 
 Distributor
 ~~~~~~~~~~~
@@ -261,9 +267,10 @@ valid/ready there, and keeps up to four words of each stream in a small
 FIFO. It passes words to the engine's ``sym_`` port by the boundary rule
 only while the engine's tile is in its coding step, and stops after the
 word with ``last``. It counts each stream's tiles by their ``last`` words,
-which gives the tile number s + 4k of the k-th tile of stream s. Bit 21 of
-every word passes to the engine unchanged, and bits 31:24 go to the engine
-as 0.
+which gives the tile number s + 4k of the k-th tile of stream s. Bits 31:24
+go to the engine as 0. Bit 21 of every word goes to the engine as the
+frame's copy of DISABLE_CDF_UPDATE, and the tokenizer's bit 21 is dropped
+(added by the late ECO).
 
 Engine clock enables
 ~~~~~~~~~~~~~~~~~~~~
@@ -299,6 +306,15 @@ beside each engine pair (engines 0 and 1, engines 2 and 3) and a registered
 quarter) on the way and writes the rows into context 1 - INIT_BANK, chosen
 when the save starts. Only one engine saves in a frame, so the stages never
 see two rows at once.
+
+In a frame with DISABLE_CDF_UPDATE set (added by the late ECO), no row of
+the update tile is written back, and the engine saves its bank as loaded.
+The save then writes each row of context INIT_BANK into context
+1 - INIT_BANK with its counter slots cleared and every other bit unchanged.
+This matches AV1, where disable_cdf_update = 1 forces
+disable_frame_end_update_cdf = 1 (AV1 Bitstream and Decoding Process
+Specification, section 5.9.2), so the next frame starts from this frame's
+initial CDFs.
 
 Bitstream assembler
 ~~~~~~~~~~~~~~~~~~~
@@ -548,31 +564,57 @@ test, which its commit names. The late ECO changes the RTL only as a patch
 applied to a copy, so the frozen design still rebuilds.
 
 
-Late ECO provisions
--------------------
+Late ECO (disable_cdf_update)
+-----------------------------
 
-The frame header's disable_cdf_update flag will be added after sign-off as
-an ECO. When the flag is set, the engine skips both the write-back and the
-forwarding. The frozen design prepares for it so that the ECO changes no
-pin, outline or macro position:
+The frame header's disable_cdf_update flag was added after sign-off as an
+ECO. When the flag is set, the engine skips both the write-back and the
+forwarding of every normal symbol, and the coding is unchanged. The RTL
+change is a patch that the build applies to a copy of the sources (see
+*Leiria-EC late ECOs*). It changes no pin, outline or macro position,
+because the frozen design prepared for it:
 
-- Bit 21 of the symbol word is reserved for the flag. All 32 bits of
-  ``sym_data`` are engine ports, and the distributor passes bit 21 to the
-  engine unchanged.
-- FRAME_CONFIG bit 29 (DISABLE_CDF_UPDATE) is reserved, reads 0 and
-  ignores writes.
+- All 32 bits of ``sym_data`` are engine ports, with bit 21 of the symbol
+  word reserved for the flag.
+- FRAME_CONFIG bit 29 was reserved for DISABLE_CDF_UPDATE.
 - The write-back is behind the single enable ``writeback_enable`` and the
-  forward valid bit behind the single enable ``forward_enable``, so the ECO
-  adds one term to each.
+  forward valid bit behind the single enable ``forward_enable`` in
+  ``cdf_path``, and the ECO adds the same term to each.
 - Each engine carries a group of spare cells beside the adaptation unit,
   and the top one beside the distributor: 4 scan flops, 4 NAND2, 4 NOR2, 4
   inverters, 2 AND2 and 2 OR2 each, with tied inputs.
 
-The ECO latches bit 21 of each word as it enters the engine, which is
-enough because every word of a frame carries the same flag and the engines
-drain between frames. The top adds the register bit, its copy at
-FRAME_START, and the term that sets bit 21 of every word passed to the
-engines.
+The synthesized engine keeps only the bits of the symbol word that it
+reads, so neither the input register nor the FIFO nor ``armed_word`` has a
+flop for bit 21. Carrying the bit with each word would cost 36 flops per
+engine (input register, 32 FIFO entries, armed word, issue and lane
+stages), all added by hand in the layout. The ECO instead holds the flag in
+one flop next to the pins, loaded from ``sym_data[21]`` at every edge with
+``sym_valid`` high and cleared by the engine reset. One flop is enough,
+because every word of a frame carries the same flag and a new frame starts
+only with every engine drained. The engine boundary rule for bit 21 is in
+*Leiria-EC ports and registers* (Tile engine ports).
+
+The ECO adds these registers:
+
+=============== ======================================== ===== ===============================
+level           register                                 width loaded
+=============== ======================================== ===== ===============================
+``tile_engine`` ``disable_update``                       1     ``sym_data[21]`` with
+                                                               ``sym_valid``, 0 in reset
+``leiria_ec``   ``u_registers.disable_cdf_update``       1     FRAME_CONFIG[29] on a write,
+                                                               0 in reset
+``leiria_ec``   ``u_distributor.disable_cdf_update``     1     the register at an accepted
+                                                               FRAME_START, 0 in reset
+=============== ======================================== ===== ===============================
+
+In the engine, the flop gates ``writeback_enable`` and ``forward_enable``
+with one term each and adds a load mux and a reset gate, which fits in one
+spare group. In the top, ``engine_data[21]`` of each symbol channel takes
+the frame's copy instead of the tokenizer's bit, and FRAME_CONFIG reads bit
+29 back. The tokenizer's bit 21 then has no load in the symbol channels
+(``in_data[21]`` and the four ``entry[*][21]`` of each channel), so
+synthesis drops those 20 flops, while a layout ECO can leave them in place.
 
 
 Verification
