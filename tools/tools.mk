@@ -28,6 +28,11 @@ EQUIV_REF := gatesyn ref
 # Open tools for pictures and for reading the router's layouts
 VIEW_EXE := $(shell command -v openroad)
 
+# Extra arguments of every hold repair
+# The router pads registers that already meet the hold aim against crosstalk, which no limit asks
+# for: at the top this added about 1,800 buffers after the worst hold slack had met the aim.
+export HOLD_REPAIR_ARGS := -hold_missed_only
+
 # Layout flow driven by the router
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
