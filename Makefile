@@ -219,7 +219,7 @@ $(ENGINE_BUILD)/timing_place.rpt: $(ENGINE_BUILD)/place.done flow/common/report_
 timing: $(ENGINE_BUILD)/timing_place.rpt
 
 # Clock tree and repair
-ENGINE_CTS_FILES := flow/common/pre_cts.tcl flow/common/post_cts.tcl
+ENGINE_CTS_FILES := flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/hold_classes.tcl
 ENGINE_TREE_SKEW := 25
 
 $(eval $(call text_stamp,$(ENGINE_STAMPS)/tree,$(ENGINE_TREE_SKEW)))

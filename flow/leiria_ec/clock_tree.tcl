@@ -83,12 +83,16 @@ read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 puts [format "cts: before repair, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+source $::env(LEIRIA_HOLD_CLASSES)
+report_hold_classes cts_before_repair $::env(HOLD_SLACK_MARGIN)
 
 # Repair setup and hold at every corner
-repair_timing_helper
+set hold_args [expr {[info exists ::env(HOLD_REPAIR_ARGS)] ? $::env(HOLD_REPAIR_ARGS) : {}}]
+repair_timing_helper {*}$hold_args
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+report_hold_classes cts_after_repair $::env(HOLD_SLACK_MARGIN)
 foreach corner $::env(CORNERS) {
   puts [format "cts: after repair at %s, setup %.1f ps, hold %.1f ps" $corner [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
 }

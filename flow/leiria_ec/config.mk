@@ -80,7 +80,11 @@ export SKIP_REPORT_METRICS = 1
 
 # Timing corners for repair, the macros' and engine's views in both
 export SETUP_SLACK_MARGIN = 5
-export HOLD_SLACK_MARGIN = 10
+# Hold repair aims 3 ps over the 8 ps uncertainty. With an aim of 10 ps, sign-off read 0.7 to 1.0 ps
+# less than the aim on both levels (runs tile_engine_03 and leiria_ec_06), and flat timing read the
+# same hold as the engine alone, so 3 ps covers the estimate error with room.
+export HOLD_SLACK_MARGIN = 3
+export LEIRIA_HOLD_CLASSES = $(LEIRIA_ROOT)/flow/common/hold_classes.tcl
 
 # Clock tree
 # Repair waits for the hook, which reads the constraints again over the tree. The SRAM clock pins

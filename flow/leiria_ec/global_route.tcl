@@ -41,8 +41,11 @@ for {set round 1} {$round <= 4} {incr round} {
 
 # Repair setup and hold at every corner on the global routes
 estimate_parasitics -global_routing
+source $::env(LEIRIA_HOLD_CLASSES)
+report_hold_classes grt_before_repair $::env(HOLD_SLACK_MARGIN)
 global_route -start_incremental
-repair_timing_helper
+set hold_args [expr {[info exists ::env(HOLD_REPAIR_ARGS)] ? $::env(HOLD_REPAIR_ARGS) : {}}]
+repair_timing_helper {*}$hold_args
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

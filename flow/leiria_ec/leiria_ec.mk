@@ -142,7 +142,7 @@ top-early: $(TOP_BUILD)/$(TOP)_placed.def $(TOP_ENGINE_VIEWS)/tile_engine_typica
 # Clock tree and repair
 # The top runs at 8 threads from the clock tree on.
 TOP_THREADS ?= 8
-TOP_CTS_FILES := flow/common/pre_cts.tcl $(TOP_FLOW)/clock_tree.tcl $(TOP_FLOW)/shift_hold.tcl
+TOP_CTS_FILES := flow/common/pre_cts.tcl flow/common/hold_classes.tcl $(TOP_FLOW)/clock_tree.tcl $(TOP_FLOW)/shift_hold.tcl
 TOP_TREE_SKEW := 25
 
 $(eval $(call text_stamp,$(TOP_STAMPS)/tree,$(TOP_TREE_SKEW)))

@@ -17,7 +17,8 @@ foreach corner $::env(CORNERS) {
 }
 
 # Repair hold on the chains at every corner
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+set hold_args [expr {[info exists ::env(HOLD_REPAIR_ARGS)] ? $::env(HOLD_REPAIR_ARGS) : {}}]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$hold_args
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -65,7 +65,11 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export SETUP_SLACK_MARGIN = 5
-export HOLD_SLACK_MARGIN = 10
+# Hold repair aims 3 ps over the 8 ps uncertainty. With an aim of 10 ps, sign-off read 0.7 to 1.0 ps
+# less than the aim on both levels (runs tile_engine_03 and leiria_ec_06), and flat timing read the
+# same hold as the engine alone, so 3 ps covers the estimate error with room.
+export HOLD_SLACK_MARGIN = 3
+export LEIRIA_HOLD_CLASSES = $(COMMON_FLOW_DIR)/hold_classes.tcl
 
 # Clock tree
 # Repair waits for the hook, which reads the constraints again over the tree.
