@@ -235,7 +235,7 @@ $(ENGINE_BUILD)/cts.done: $(ENGINE_STAMPS)/cts $(ENGINE_BUILD)/place.done
 cts: $(ENGINE_BUILD)/cts.done
 
 # Global route
-$(eval $(call stage_stamp,$(ENGINE_STAMPS)/grt,$(ENGINE_STAMPS)/cts))
+$(eval $(call stage_stamp,$(ENGINE_STAMPS)/grt,$(ENGINE_STAMPS)/cts flow/tile_engine/global_route.tcl flow/common/route_layers.tcl))
 
 $(ENGINE_BUILD)/grt.done: $(ENGINE_STAMPS)/grt $(ENGINE_BUILD)/cts.done
 	rm -f $@

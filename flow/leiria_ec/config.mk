@@ -107,6 +107,7 @@ export SLEW_MARGIN = 25
 # Global route
 # The flow's own repair on the global routes is replaced by the hook, which repairs limits on
 # the placement's estimates and buffers the few nets that the routes make too slow.
+export PRE_GLOBAL_ROUTE_TCL = $(LEIRIA_ROOT)/flow/common/route_layers.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(LEIRIA_FLOW_DIR)/global_route.tcl
 

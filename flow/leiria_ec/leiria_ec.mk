@@ -162,7 +162,7 @@ $(TOP_BUILD)/cts.done: $(TOP_STAMPS)/cts $(TOP_BUILD)/place.done
 top-cts: $(TOP_BUILD)/cts.done
 
 # Global route
-$(eval $(call stage_stamp,$(TOP_STAMPS)/grt,$(TOP_STAMPS)/cts $(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/slow_nets.tcl))
+$(eval $(call stage_stamp,$(TOP_STAMPS)/grt,$(TOP_STAMPS)/cts $(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/slow_nets.tcl flow/common/route_layers.tcl))
 
 $(TOP_BUILD)/grt.done: export LEIRIA_ENGINE_VIEWS = $(abspath $(TOP_ENGINE_VIEWS))
 $(TOP_BUILD)/grt.done: $(TOP_STAMPS)/grt $(TOP_BUILD)/cts.done

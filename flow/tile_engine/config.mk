@@ -81,5 +81,12 @@ export CLOCK_MACROS = fakeram_256x128
 export CLOCK_MACRO_PIN = clk
 export CLOCK_MACRO_DRIVER = BUFx12f_ASAP7_75t_R
 
+# Global route
+# The hook repairs on the global routes in place of the flow's own repair, so that hold repair takes
+# the same arguments as after the tree.
+export PRE_GLOBAL_ROUTE_TCL = $(COMMON_FLOW_DIR)/route_layers.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(ENGINE_FLOW_DIR)/global_route.tcl
+
 # Filler cells of each Vt, without decaps, which can break spacing to routed wires
 override export FILL_CELLS = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
