@@ -54,6 +54,19 @@ def test_packer_worked_case():
     assert propagate_carries([0x12, 0xFF, 0x40, 0x105]) == bytes([0x12, 0xFF, 0x41, 0x05])
 
 
+def test_packer_full_byte_carry():
+    # 0x1FF: the carry goes into the held byte and through the 0xFF run,
+    # and the byte 0xFF itself starts a new run with no held byte
+    for entries, expected in (([0x12, 0xFF, 0x1FF, 0x40], [0x13, 0x00, 0xFF, 0x40]),
+                              ([0x12, 0x1FF, 0x40], [0x13, 0xFF, 0x40]),
+                              ([0x30, 0xFE, 0xFF, 0xFF, 0x105], [0x30, 0xFF, 0x00, 0x00, 0x05])):
+        packer = BytePacker()
+        for entry in entries:
+            packer.push(entry)
+        assert packer.finish() == bytes(expected), entries
+        assert propagate_carries(entries) == bytes(expected), entries
+
+
 def test_packer_against_carry_propagation():
     rng = random.Random(11)
     rows = gen_cases.random_context(rng, counters=True)
