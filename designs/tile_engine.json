@@ -45,10 +45,10 @@
       "+test=cases +case=carry_runs",
       "+test=cases +case=same_row",
       "+test=cases +case=reload",
-      "+test=cases +case=out_of_range",
       "+test=cases +case=derive",
-      "+test=cases +case=multi_tile",
-      "+test=cases +case=save"
+      "+test=cases +case=out_of_range,multi_tile,save",
+      "+test=cases +case=carry_long",
+      "+test=cases +case=carry_ff"
     ]
   },
   "spec": "doc/spec.rst",
