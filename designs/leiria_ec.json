@@ -74,7 +74,8 @@
       "+test=stalls +seed=5",
       "+test=reset_clk",
       "+test=reset_ahb",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=backpressure"
     ]
   },
   "spec": "doc/spec.rst",

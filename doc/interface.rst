@@ -459,10 +459,13 @@ of ``hresetn`` lets the slave's registers take the reset and flushes the
 slave's synchronizers of the acknowledge, status and interrupt levels.
 
 After ``rst_n`` rises, the slave sees the ``clk`` domain out of reset no
-earlier than 2 ``hclk`` cycles and no later than 3 ``clk`` cycles plus 3
-``hclk`` cycles after. An access whose address phase comes earlier gets
-ERROR, so an access in the first ``hclk`` cycle after ``rst_n`` rises always
-gets ERROR. An access that is in progress when ``rst_n`` falls ends with
+earlier than 2 ``clk`` cycles plus 1 ``hclk`` cycle after (the reset
+synchronizer, the register that reports the domain alive, and the first
+stage of the slave's synchronizer, whose output the data phase reads), and
+no later than 3 ``clk`` cycles plus 3 ``hclk`` cycles after. An access whose
+address phase ends earlier than the first bound gets ERROR, one that ends
+after the second gets OKAY, and one between may get either. An access in the
+first ``hclk`` cycle after ``rst_n`` rises therefore always gets ERROR. An access that is in progress when ``rst_n`` falls ends with
 OKAY if the ``clk`` domain had already carried it out and was able to
 answer, and otherwise with ERROR. After such an ERROR a WINDOW_DATA write may
 or may not have reached the store. Every other register is cleared by the
