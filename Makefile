@@ -310,10 +310,13 @@ views: $(ENGINE_BUILD)/views/$(ENGINE).lef $(foreach corner,$(ENGINE_VIEW_CORNER
 
 # Whole sign-off of the routed engine
 SIGNOFF_JOBS ?= 8
+# SIGNOFF_RECORD=1 writes the run's figures to runs/signoff.csv
+SIGNOFF_RECORD ?=
+SIGNOFF_RECORD_ARG = $(if $(SIGNOFF_RECORD),--record)
 
 .PHONY: engine-signoff
 engine-signoff: $(ENGINE_BUILD)/gds.done
-	signoff run signoff/$(ENGINE).toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(ENGINE)
+	signoff run signoff/$(ENGINE).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD_ARG) --out $(BUILD)/signoff/$(ENGINE)
 
 # Continuous integration
 .PHONY: ci

@@ -227,4 +227,4 @@ top-final-timing: $(foreach mode,$(TOP_MODES),$(TOP_BUILD)/timing_final_$(mode).
 # Whole sign-off of the routed top
 .PHONY: top-signoff
 top-signoff: $(TOP_BUILD)/gds.done
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(TOP)
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD_ARG) --out $(BUILD)/signoff/$(TOP)
