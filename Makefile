@@ -297,6 +297,7 @@ $(ENGINE_BUILD)/views/$(ENGINE)_abstract.sdc: $(ENGINE_FLOW_SDC)
 	grep -v -e '^set_driving_cell' -e '^set_timing_derate' $< > $@
 
 $(ENGINE_BUILD)/views/$(ENGINE).lef: $(ENGINE_BUILD)/final.done flow/common/write_views.tcl
+	mkdir -p $(dir $@)
 	$(call flow_stage,$(ENGINE_CONFIG),$(ENGINE_WORK),run RUN_SCRIPT=$(abspath flow/common/write_views.tcl) \
 		RUN_LOG_NAME_STEM=write_lef VIEW_DATABASE=6_final.odb VIEW_CORNER=none VIEW_LEF=$(abspath $@))
 
