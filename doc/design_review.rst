@@ -7,7 +7,9 @@ boundary and the corners, the clock and power plans, and the design's own
 hazards. Every fault that a case could show is listed below (DR-1 to DR-12)
 with the fix now in the specification. A second review of the fixed plan
 found three more (A to C), and the testbenches and checks found two more
-(D and E).
+(D and E). A read of the repository before closure found five more (F1 to
+F5); F1 reopens D, whose first fix put a rule on the master that AHB-Lite
+does not allow.
 
 .. list-table::
    :header-rows: 1
@@ -160,13 +162,12 @@ found three more (A to C), and the testbenches and checks found two more
        cycle. The slave's reset synchronizer holds it in reset for two more
        ``hclk`` edges, so the write ends with OKAY and no effect.
      - medium
-     - The slave leaves reset at the third rising ``hclk`` edge after
-       ``hresetn`` rises, which the ports and the integration notes state,
-       and the master must stay idle until then. A master that breaks the
-       rule still loses its transfer silently, because a slave in reset
-       must drive HREADYOUT high.
-     - block bench runs test=reset_ahb and test=reset_both, which access
-       the slave at the first address phase that it may take
+     - First fix, now replaced by F1: the slave left reset at the third
+       rising ``hclk`` edge after ``hresetn`` rose, and the master had to
+       stay idle until then. A master that broke the rule still lost its
+       transfer silently, because a slave in reset must drive HREADYOUT
+       high.
+     - see F1
    * - E
      - The engines are drained and their clocks stopped, but the top's
        save ports, 2:1 stages, load bus and boundary registers load every
@@ -176,3 +177,66 @@ found three more (A to C), and the testbenches and checks found two more
      - Each of these registers loads only with its valid, so synthesis
        gates its clock.
      - idle power check (``make idle-power``)
+   * - F1
+     - ``hresetn`` rises and the master drives a write to FRAME_CONFIG in
+       the same cycle, so its address phase ends at the first ``hclk``
+       edge after the release, as AHB-Lite allows. With the fix of D the
+       slave was still held by its reset synchronizer, answered OKAY and
+       dropped the write.
+     - high
+     - RTL change. AHB-Lite releases HRESETn synchronously to HCLK, so the
+       synchronizer only delayed the slave. The slave now takes ``hresetn``
+       as a synchronous reset, timed as a bus input with the other inputs'
+       budget, and takes an address phase at the first edge after the
+       release. The ports and the integration notes state it. The analysis
+       of the ``clk`` reset was also corrected: an access whose address
+       phase ends less than 2 ``clk`` cycles plus 1 ``hclk`` cycle after
+       ``rst_n`` rises gets ERROR (it was stated as 2 ``hclk`` cycles,
+       which the bench showed wrong at 4.8 ns).
+     - block bench runs test=reset_ahb and test=reset_both, which write and
+       read in the first cycle after ``hresetn`` ends, alone and in the
+       reset sweeps, and check both, and test=reset_clk and
+       test=reset_both, which check the first symbol word and the first
+       DMA beat after ``rst_n`` ends against the model
+   * - F2
+     - A tile carries into a run of 1,100 bytes of 0xFF. With bit 10 of the
+       packer's run count stuck at 0 the count wraps at 1,024 and the tile
+       comes out 1,024 bytes short, but no case made a run of 1,024 bytes
+       or more, so that mutant survived. No case either made a byte 0xFF
+       that carries (entry 0x1FF): its carry goes into the held byte and
+       through the 0xFF run before it, and the 0xFF itself starts a new
+       run with no held byte, a branch of the packer that no test reached.
+     - medium
+     - No RTL change. Case ``carry_long`` carries into runs of 1,100 and
+       2,100 bytes and releases a run of 1,100 bytes with a byte that is
+       not 0xFF. Case ``carry_ff`` makes the entry 0x1FF after a held byte
+       and after runs of 7 and 22 bytes of 0xFF, and carries into a held
+       0xFE. The model writes both and decodes them with its AV1 decoder,
+       and the RTL passes them. The mutant is caught, and the engine's
+       coverage run leaves no line or branch uncovered.
+     - engine bench runs test=cases,case=carry_long and
+       test=cases,case=carry_ff, and test=stalls, which runs both under
+       random ``bs_ready``; mutants run (caught by carry_long)
+   * - F3
+     - The DMA holds ``m_axis_tready`` low until every staging SRAM fills.
+       ``bs_ready`` must fall before an SRAM overflows, each engine must
+       stop its packer and coder and refuse words, and once ready returns
+       every byte and patch record must come out in order. The block
+       bench never held ready low long enough to fill a staging SRAM, so
+       this back-pressure was covered only at the engine.
+     - medium
+     - No RTL change. Block case ``backpressure`` has a frame with a tile
+       of about 3.2 KB on each engine, more than its 2 KB staging SRAM,
+       and a frame of four short tiles on each. Test backpressure holds
+       ready low until every stream has refused a word of a coding tile
+       for 64 cycles with a beat waiting, checks that nothing moves for
+       500 cycles, then releases ready at random and compares every beat
+       and record with the model, once per frame. Compiled with
+       ``LEIRIA_EC_TB_PROBE`` it also checks inside the block that every
+       staging SRAM stands at the 240 words where ``bs_ready`` falls (first
+       frame) or holds two patch records (second frame), that no SRAM ever
+       holds more than 256 words, and that every engine sees ``bs_ready``
+       low, has no coder room and refuses words. The RTL passes.
+     - block bench run test=backpressure, at the ports; the same run with
+       ``+define+LEIRIA_EC_TB_PROBE`` for the internal checks, outside
+       sign-off, which forbids a bench to reach inside the design
