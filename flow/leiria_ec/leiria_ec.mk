@@ -198,6 +198,9 @@ $(TOP_BUILD)/final.done: $(TOP_STAMPS)/final $(TOP_BUILD)/route.done
 # GDS, with each engine instance taken from the routed engine's GDS
 TOP_ENGINE_GDS ?= $(ENGINE_RESULTS)/6_final.gds
 
+# Build the engine's GDS first when the top is made alone
+$(ENGINE_RESULTS)/6_final.gds: $(ENGINE_BUILD)/gds.done
+
 $(eval $(call stage_stamp,$(TOP_STAMPS)/gds,$(TOP_STAMPS)/final $(TOP_ENGINE_GDS)))
 
 $(TOP_BUILD)/gds.done: export LEIRIA_ENGINE_VIEWS = $(abspath $(TOP_ENGINE_VIEWS))
@@ -225,6 +228,9 @@ $(TOP_BUILD)/timing_final_%.rpt: $(TOP_BUILD)/final.done flow/common/report_fina
 top-final-timing: $(foreach mode,$(TOP_MODES),$(TOP_BUILD)/timing_final_$(mode).rpt)
 
 # Whole sign-off of the routed top
+# Sign-off reads the engine's views at every corner, the typical one too, which
+# the layout flow does not need.
 .PHONY: top-signoff
-top-signoff: $(TOP_BUILD)/gds.done
+top-signoff: $(TOP_BUILD)/gds.done $(ENGINE_BUILD)/views/$(ENGINE).lef \
+	$(foreach corner,$(ENGINE_VIEW_CORNERS),$(ENGINE_BUILD)/views/$(ENGINE)_$(corner).lib)
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD_ARG) --out $(BUILD)/signoff/$(TOP)
