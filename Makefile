@@ -332,3 +332,4 @@ include flow/leiria_ec/leiria_ec.mk
 include tools/verify.mk
 include ci.mk
 include tools/targets.mk
+include eco/eco.mk
