@@ -18,7 +18,7 @@ cases-check:
 # Documents build without warnings
 .PHONY: docs-check
 docs-check:
-	for document in doc/*.rst README.rst runs/*.rst; do \
+	for document in doc/*.rst README.rst runs/*.rst eco/README.rst; do \
 		echo "checking $$document"; \
 		python3 -m docutils --halt=warning $$document /dev/null; \
 	done
@@ -33,8 +33,8 @@ signoff-function:
 	signoff run signoff/leiria_ec.toml --only $(SIGNOFF_FUNCTION) -j $(THREADS) --out $(BUILD)/signoff/ci_leiria_ec
 
 # Every step, with a count of passes and failures
-CI_STEPS ?= model-test cases-check docs-check signoff-function ci test-check-floorplan top-early \
-	test-check-top-floorplan reset-sim test-reset-sim scan-sim test-scan-sim
+CI_STEPS ?= model-test cases-check docs-check signoff-function eco-function test-eco-tree ci test-check-floorplan \
+	top-early test-check-top-floorplan reset-sim test-reset-sim scan-sim test-scan-sim
 
 .PHONY: ci-all
 ci-all:

@@ -27,23 +27,87 @@ patch                               contents
                                     ``cdf_path``; ``rtl/top``: the register
                                     bit, its copy at FRAME_START and bit 21 of
                                     each symbol channel
-``disable_cdf_update_tests.patch``  model, test cases and testbenches
+``disable_cdf_update_tests.patch``  model, generated test cases, testbenches and
+                                    the ECO design descriptions
+                                    (``designs/tile_engine_eco.json``,
+                                    ``designs/leiria_ec_eco.json``)
 =================================== ============================================
 
-Applying the patches
---------------------
+The tests patch is the difference of ``designs``, ``model``, ``tb`` and
+``tests`` from the main branch with the RTL patch applied. Its cases come
+from ``model/gen_cases.py`` of the patched copy, so regenerate them there
+after a change to the generator and take the patch again.
 
-Copy the tracked tree and apply each patch in its root:
+The ECO tree
+------------
 
-.. code-block:: bash
+``make eco-tree`` builds ``build/eco/tree``, which holds the tracked files
+of HEAD with the RTL patch and then the tests patch applied. The patches
+must apply without fuzz, and a patch that does not apply fails the target.
+The tree is built again only when the content of HEAD or of a patch
+changes. ``make test-eco-tree`` builds it from a patch whose context was
+changed, and passes only if that build fails.
 
-   mkdir -p build/eco/tree
-   git archive HEAD | tar -x -C build/eco/tree
-   for patch in eco/*.patch; do
-       patch -p1 -d build/eco/tree < "$patch"
-   done
+Run the targets in the tree as in the repository.
 
-Run the targets in that copy as in the repository.
+The benches of the ECO tree keep every run and case of the main branch.
+The ECO adds the engine cases ``no_update`` and ``update_turns`` and the
+block case ``no_update``, which the stalls run of each bench also plays
+with random stalls. The sign-off command takes at most twelve runs a
+bench, so the ECO engine runs ``same_row`` and ``reload`` together:
+
+======== ===================================== ====================================
+bench    ECO run                               contents
+======== ===================================== ====================================
+engine   ``+test=cases +case=no_update,``      bit 21 set, frames with the flag in
+         ``update_turns``                      turn, and saves of the rows as loaded
+engine   ``+test=stalls +seed=3``              every case, the ECO cases included
+block    ``+test=no_update_frames``            FRAME_CONFIG[29] read back, frames
+                                               with the flag in turn while the
+                                               register changes, reset of the flag
+block    ``+test=stalls +seed=5``              the ``frames``, ``update_reuse`` and
+                                               ``no_update`` cases
+======== ===================================== ====================================
+
+Sign-off of the ECO
+-------------------
+
+``signoff/tile_engine_eco.toml`` and ``signoff/leiria_ec_eco.toml`` include
+the same locked limits as the frozen configurations and differ from them
+only as follows:
+
+- ``design`` names the ECO design description.
+- ``[files]`` names the ECO layout in ``build/eco/tile_engine`` and
+  ``build/eco/leiria_ec``: ``tile_engine_eco.v``, ``tile_engine_eco.def``
+  and ``tile_engine_eco.gds``, and the same names for ``leiria_ec``.
+- ``[frozen]`` compares the ECO layout with the frozen final DEF of its
+  level. Ports, logic, clock tree, pins, pin order, outline and placement
+  must be unchanged, except for the new flops and the registers that take
+  the flag.
+- The top takes the ECO engine as its partition, with its views in
+  ``build/eco/tile_engine/views`` and the report of its own sign-off run
+  in ``build/signoff/tile_engine_eco``.
+- ``sym_data[21]`` is no longer an unread input of the engine.
+
+Run them from the tree. Their paths reach the repository's build folder
+through the variable ``build``, which is ``../..`` from ``build/eco/tree``.
+Name another folder with ``-D build=FOLDER``.
+
+``make eco-function`` builds the tree and runs the lock, design and bench
+checks of both configurations, with the results in
+``build/signoff/eco_function_tile_engine_eco`` and
+``build/signoff/eco_function_leiria_ec_eco``. CI runs it.
+
+============================ ====== ====== ===================== =============
+configuration                lock   design bench                 Msymbols/s
+============================ ====== ====== ===================== =============
+``tile_engine_eco``          PASS   PASS   PASS, 12 of 12 runs   497.51
+``leiria_ec_eco``            PASS   PASS   PASS, 12 of 12 runs   1,990.05
+============================ ====== ====== ===================== =============
+
+Both throughputs are those of the frozen design and meet the limits of 497
+and 1,990 Msymbols/s. The ECO layout is not built yet, so the checks that
+read it, the frozen table among them, have not run.
 
 Results of the RTL patch
 ------------------------
@@ -79,8 +143,9 @@ but those that check the old rule for the bits that the ECO takes over:
 test                        reason                                          result
 =========================== =============================================== ========
 engine, case out_of_range   sets bit 21 at random in each word and expects  FAIL
-(and the stalls run, which  no effect
-includes it)
+(in the run with            no effect
+multi_tile and save, and in
+the stalls run)
 block, frames               writes FRAME_CONFIG[29] and expects it to read  FAIL
                             0
 =========================== =============================================== ========
