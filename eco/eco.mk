@@ -35,11 +35,8 @@ $(ECO_BUILD)/tree.done: $(ECO_BUILD)/stamps/tree
 eco-tree: $(ECO_BUILD)/tree.done
 
 # Function of both ECO configurations, run from the tree
-# The lock step looks for the locked files in ../shared beside its working
-# folder, so the tree gets a link to the one beside the repository.
 .PHONY: eco-function
 eco-function: $(ECO_BUILD)/tree.done
-	if [ -d ../shared ]; then ln -sfn $(abspath ../shared) $(ECO_BUILD)/shared; fi
 	status=0; \
 	for config in $(ECO_CONFIGS); do \
 		(cd $(ECO_TREE) && signoff run signoff/$$config.toml --only lock,design,bench -j $(THREADS) \
