@@ -1,0 +1,87 @@
+# Tile engine layout ECO
+
+ENGINE_ECO_BUILD := $(BUILD)/eco/$(ENGINE)
+ENGINE_ECO_STAMPS := $(ENGINE_ECO_BUILD)/stamps
+ENGINE_ECO_WORK := $(ENGINE_ECO_BUILD)/flow
+ENGINE_ECO_SCRIPT := flow/eco/$(ENGINE)_eco.tcl
+ENGINE_ECO_OUTPUT := $(ENGINE_ECO_BUILD)/$(ENGINE)_eco
+ENGINE_ECO_PATCH := eco/disable_cdf_update_rtl.patch
+ENGINE_ECO_RTL := $(BUILD)/eco/rtl
+
+# Frozen layout and its synthesis
+# Both default to the engine's own build. Point them at a copy of the signed-off
+# results to work from that instead.
+ENGINE_ECO_FROZEN ?= $(ENGINE_RESULTS)
+ENGINE_ECO_FROZEN_SYNTH ?= $(ENGINE_SYNTH)
+ENGINE_ECO_FROZEN_FILES := $(addprefix $(ENGINE_ECO_FROZEN)/6_final.,odb sdc spef)
+
+ifeq ($(abspath $(ENGINE_ECO_FROZEN)),$(abspath $(ENGINE_RESULTS)))
+$(ENGINE_ECO_FROZEN_FILES): $(ENGINE_BUILD)/final.done ;
+endif
+
+.PHONY: help-eco-layout
+help-eco-layout:
+	@echo "Layout ECO of the tile engine (disable_cdf_update):"
+	@echo "  eco-engine-layout  spare cells wired into the frozen routed engine, routed, timed and streamed"
+	@echo "                     ($(ENGINE_ECO_OUTPUT).odb, .def, .v, .spef, .gds)"
+	@echo "  eco-engine-timing  setup and hold of the ECO layout in each mode and corner"
+	@echo "  eco-engine-equiv   equivalence of the ECO netlist against the patched RTL"
+	@echo "  Set ENGINE_ECO_FROZEN to the frozen results folder, ENGINE_ECO_FROZEN_SYNTH to its synthesis."
+
+# Patched engine RTL
+# The tracked files are copied as they stand and the patch is applied to the copy.
+ENGINE_ECO_TRACKED := $(shell git ls-files rtl)
+ENGINE_ECO_SOURCES := $(addprefix $(ENGINE_ECO_RTL)/,$(ENGINE_SOURCES))
+
+$(ENGINE_ECO_RTL)/patched.done: $(ENGINE_ECO_TRACKED) $(ENGINE_ECO_PATCH)
+	rm -rf $(ENGINE_ECO_RTL)
+	mkdir -p $(ENGINE_ECO_RTL)
+	git ls-files -z rtl | xargs -0 cp --parents -t $(ENGINE_ECO_RTL)
+	patch -p1 --batch --no-backup-if-mismatch -d $(ENGINE_ECO_RTL) < $(ENGINE_ECO_PATCH)
+	touch $@
+
+$(ENGINE_ECO_BUILD)/sources.f: $(ENGINE_ECO_RTL)/patched.done
+	mkdir -p $(dir $@)
+	printf '%s\n' $(ENGINE_ECO_SOURCES) > $@
+
+# ECO layout
+# The script wires the spares into a copy of the frozen database, and the GDS comes from
+# the flow's own merge step on a results folder whose final DEF is the ECO's.
+$(eval $(call stage_stamp,$(ENGINE_ECO_STAMPS)/layout,$(ENGINE_ECO_FROZEN_FILES) $(ENGINE_ECO_SCRIPT) $(ENGINE_CONFIG)))
+
+$(ENGINE_ECO_BUILD)/layout.done: $(ENGINE_ECO_STAMPS)/layout
+	rm -f $@
+	rm -rf $(ENGINE_ECO_WORK)
+	mkdir -p $(ENGINE_ECO_WORK)/results
+	$(call flow_stage,$(ENGINE_CONFIG),$(ENGINE_ECO_WORK),run RUN_SCRIPT=$(abspath $(ENGINE_ECO_SCRIPT)) \
+		RUN_LOG_NAME_STEM=eco ECO_FROZEN_DB=$(abspath $(ENGINE_ECO_FROZEN))/6_final.odb \
+		ECO_FROZEN_SDC=$(abspath $(ENGINE_ECO_FROZEN))/6_final.sdc ECO_FROZEN_SPEF=$(abspath $(ENGINE_ECO_FROZEN))/6_final.spef \
+		ECO_OUTPUT=$(abspath $(ENGINE_ECO_OUTPUT)))
+	for kind in odb def spef; do cp $(ENGINE_ECO_OUTPUT).$$kind $(ENGINE_ECO_WORK)/results/6_final.$$kind; done
+	cp $(ENGINE_ECO_FROZEN)/6_final.sdc $(ENGINE_ECO_WORK)/results/6_final.sdc
+	$(call flow_stage,$(ENGINE_CONFIG),$(ENGINE_ECO_WORK),do-gds)
+	test -s $(ENGINE_ECO_WORK)/results/6_final.gds
+	cp $(ENGINE_ECO_WORK)/results/6_final.gds $(ENGINE_ECO_OUTPUT).gds
+	touch $@
+
+.PHONY: eco-engine-layout
+eco-engine-layout: $(ENGINE_ECO_BUILD)/layout.done
+
+# Routed timing of the ECO in each mode, each corner from the ECO's parasitics
+$(ENGINE_ECO_BUILD)/timing_eco_%.rpt: $(ENGINE_ECO_BUILD)/layout.done flow/common/report_final.tcl sdc/$(ENGINE)_%.sdc
+	$(call flow_stage,$(ENGINE_CONFIG),$(ENGINE_ECO_WORK),run RUN_SCRIPT=$(abspath flow/common/report_final.tcl) \
+		RUN_LOG_NAME_STEM=report_eco_$* FINAL_DATABASE=6_final.odb FINAL_SPEF=6_final.spef \
+		FINAL_SDC=$(abspath sdc/$(ENGINE)_$*.sdc) FINAL_REPORT=$(abspath $@).new)
+	mv $@.new $@
+
+.PHONY: eco-engine-timing
+eco-engine-timing: $(foreach mode,$(ENGINE_MODES),$(ENGINE_ECO_BUILD)/timing_eco_$(mode).rpt)
+
+# Equivalence of the ECO netlist and the patched RTL
+$(ENGINE_ECO_BUILD)/equiv.done: $(ENGINE_ECO_BUILD)/layout.done $(ENGINE_ECO_BUILD)/sources.f
+	rm -f $@
+	$(call equivalence,$(ENGINE),$(ENGINE_ECO_BUILD)/sources.f,$(ENGINE_ECO_OUTPUT).v,$(BUILD_REAL)/eco/$(ENGINE)/equiv,$(ENGINE_CELL_LIBS) $(ENGINE_MACRO_LIBS),$(ENGINE_ECO_FROZEN_SYNTH)/stages,scan_en:0,scan_out)
+	touch $@
+
+.PHONY: eco-engine-equiv
+eco-engine-equiv: $(ENGINE_ECO_BUILD)/equiv.done
