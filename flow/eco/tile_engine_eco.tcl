@@ -231,7 +231,8 @@ set flop [spare $group DFFHQN*]
 set hold_gate [spare $group NOR2*]
 set load_gate [spare $group AO22*]
 set enable_gate [spare $group AND2*]
-note "spare group $group: flop [$flop getName], NOR2 [$hold_gate getName], AO22 [$load_gate getName], AND2 [$enable_gate getName]"
+set port_buffer [spare $group BUF*]
+note "spare group $group: flop [$flop getName], NOR2 [$hold_gate getName], AO22 [$load_gate getName], AND2 [$enable_gate getName], BUF [$port_buffer getName]"
 
 # Start the routing session of the edits
 global_route -start_incremental
@@ -240,7 +241,8 @@ global_route -start_incremental
 # The flop holds disable_update and gives its complement on QN. The AO22 loads
 # sym_data[21] when reset_n and sym_valid are high and holds the flag when sym_valid
 # is low, through the NOR2 of sym_valid and QN, and reset clears it. The AND2 gates
-# the merged enable with QN for every load that it had.
+# the merged enable with QN for every load that it had. sym_data[21] gets a buffer,
+# as every other input port has one.
 set tie_net [[$flop findITerm D] getNet]
 set changed [list $tie_net $enable $valid_load $symbol_valid $reset_n]
 set data_21 [[$block findBTerm {sym_data[21]}] getNet]
@@ -249,7 +251,8 @@ set complement [odb::dbNet_create $block disable_update_n]
 set next [odb::dbNet_create $block disable_update_next]
 set held [odb::dbNet_create $block disable_update_held]
 set gated_enable [odb::dbNet_create $block writeback_forward_enable]
-lappend changed $complement $next $held $gated_enable
+set buffered_21 [odb::dbNet_create $block disable_update_data]
+lappend changed $complement $next $held $gated_enable $buffered_21
 
 set enable_loads [lmap iterm [$enable getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 foreach iterm $enable_loads {
@@ -270,8 +273,9 @@ proc connect_pins {inst connections} {
 }
 connect_pins $flop [list D $next QN $complement]
 connect_pins $hold_gate [list A $symbol_valid B $complement Y $held]
-connect_pins $load_gate [list A1 $valid_load A2 $data_21 B1 $held B2 $reset_n Y $next]
+connect_pins $load_gate [list A1 $valid_load A2 $buffered_21 B1 $held B2 $reset_n Y $next]
 connect_pins $enable_gate [list A $enable B $complement Y $gated_enable]
+connect_pins $port_buffer [list A $data_21 Y $buffered_21]
 note "moved [llength $enable_loads] loads of [$enable getName] to [$gated_enable getName]"
 
 # Remove the wires of every net whose pins changed
