@@ -333,3 +333,4 @@ include tools/verify.mk
 include ci.mk
 include tools/targets.mk
 include eco/eco.mk
+include eco/layout.mk
