@@ -40,6 +40,13 @@ modes = ["func"]
 input_ns = [0.0, 0.2]
 output_ns = [0.0, 0.2]
 
+# Bus reset in functional mode
+# The AHB slave takes hresetn as a synchronous reset, released with the bus inputs, so it has their budget.
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 1.0]
+
 # Every port in shift, at 10 ns
 [[timing.port]]
 name = "*"
