@@ -85,3 +85,12 @@ $(ENGINE_ECO_BUILD)/equiv.done: $(ENGINE_ECO_BUILD)/layout.done $(ENGINE_ECO_BUI
 
 .PHONY: eco-engine-equiv
 eco-engine-equiv: $(ENGINE_ECO_BUILD)/equiv.done
+
+# Whole sign-off of the engine's ECO layout, run from the tree
+# A recorded run writes its figures to the tree's runs/signoff.csv, which is
+# copied back to the repository's.
+.PHONY: eco-engine-signoff
+eco-engine-signoff: $(ECO_BUILD)/tree.done $(ENGINE_ECO_BUILD)/layout.done
+	cd $(ECO_TREE) && signoff run signoff/tile_engine_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD_ARG) \
+		--out $(abspath $(BUILD))/signoff/tile_engine_eco
+	$(if $(SIGNOFF_RECORD),cp $(ECO_TREE)/runs/signoff.csv runs/signoff.csv)

@@ -16,8 +16,8 @@ gds = "$build/eco/tile_engine/tile_engine_eco.gds"
 [frozen]
 start = "$build/tile_engine/flow/results/6_final.def"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline", "placement"]
-except = ["disable_update", "u_path.write_pending", "u_path.merged_valid", "u_path.write_row", "u_path.write_data"]
-reason = "disable_update is the new flop that holds bit 21 of the symbol word, and it gates the write-back (write_pending) and the forwarding (merged_valid) of cdf_path and the load of the row held for both"
+except = ["spare_3_14", "u_path.write_pending", "u_path.merged_valid", "u_path.write_row", "u_path.write_data"]
+reason = "spare flop spare_3_14 is the new disable_update, which holds bit 21 of the symbol word, and it gates the write-back (write_pending) and the forwarding (merged_valid) of cdf_path and the load of the row held for both"
 
 [[mode]]
 name = "func"
