@@ -69,10 +69,15 @@ top-synth: $(TOP_SYNTH)/$(TOP).v
 # imported at the floorplan. Sign-off's modes hold it by case analysis.
 TOP_FLOW_SDC := $(TOP_BUILD)/$(TOP)_flow.sdc
 
+# The layout's copy also times the hold of the clk-domain data inputs 20 ps early. Their budget
+# counts from the mean clock arrival at all of the block's registers, the engines' too, which the
+# top's tree clocks later than its own, so flat timing read these inputs 10 to 15 ps worse than the
+# top's repair did (run leiria_ec_07).
 $(TOP_FLOW_SDC): $(TOP_SDC)
 	mkdir -p $(dir $@)
-	grep -v '^set_case_analysis .*scan_en' $< > $@.new
-	test $$(diff $< $@.new | grep -c '^<') -eq 1
+	grep -v '^set_case_analysis .*scan_en' $< | \
+		sed -E 's/^(set_input_delay \{\*\}\$$core -min) 0 (\[get_ports \{?(sym_|m_axis_tready))/\1 -20 \2/' > $@.new
+	test $$(diff $< $@.new | grep -c '^<') -eq 3
 	mv $@.new $@
 
 # Floorplan
