@@ -113,10 +113,14 @@ synth: $(ENGINE_SYNTH)/$(ENGINE).v
 # Layout constraints
 # The layout flow leaves scan_en free, so that shift paths into the scan inputs
 # get hold repair too. Sign-off's modes hold it by case analysis.
+# The copy also times the hold of the data inputs 8 ps early. Their budget counts from the mean
+# clock arrival, which sign-off measures on the routed tree, and it read a scan input 3.5 ps worse
+# than repair did (run tile_engine_05).
 $(ENGINE_FLOW_SDC): $(ENGINE_SDC)
 	mkdir -p $(dir $@)
-	grep -v '^set_case_analysis .*scan_en' $< > $@.new
-	test $$(diff $< $@.new | grep -c '^<') -eq 1
+	grep -v '^set_case_analysis .*scan_en' $< | \
+		sed -E '/rst_n/! s/^(set_input_delay \{\*\}\$$outside -min) 0 /\1 -8 /' > $@.new
+	test $$(diff $< $@.new | grep -c '^<') -eq 6
 	mv $@.new $@
 
 # Floorplan
