@@ -80,10 +80,10 @@ export SKIP_REPORT_METRICS = 1
 
 # Timing corners for repair, the macros' and engine's views in both
 export SETUP_SLACK_MARGIN = 5
-# Hold repair aims 3 ps over the 8 ps uncertainty. With an aim of 10 ps, sign-off read 0.7 to 1.0 ps
-# less than the aim on both levels (runs tile_engine_03 and leiria_ec_06), and flat timing read the
-# same hold as the engine alone, so 3 ps covers the estimate error with room.
-export HOLD_SLACK_MARGIN = 3
+# Hold repair aims 8 ps over the 8 ps uncertainty. At an aim of 3 ps sign-off read SRAM data inputs
+# 6.4 ps worse than repair on the global routes (run leiria_ec_07), with the SRAM clock pins at the
+# ends of long leaves.
+export HOLD_SLACK_MARGIN = 8
 export LEIRIA_HOLD_CLASSES = $(LEIRIA_ROOT)/flow/common/hold_classes.tcl
 
 # Clock tree
