@@ -97,6 +97,8 @@ endef
 #   $(1) top module  $(2) source list file  $(3) netlist  $(4) work folder (real path, no link)
 #   $(5) Liberty files, standard cells and macros  $(6) synthesis stages folder or empty
 #   $(7) inputs held as NAME:VALUE  $(8) outputs left out of both designs
+#   $(9) clock inputs, clk if empty  $(10) reset inputs as NAME:VALUE, held for four cycles,
+#   which covers a two-stage reset synchronizer  $(11) further job settings as KEY:VALUE
 # Only exit 0 passes. The checker refuses inputs in its working folder and paths through links,
 # so it runs in $(4) with its inputs in $(4)/in.
 define equivalence
@@ -116,8 +118,11 @@ define equivalence
 		"mode: replace" \
 		"golden_x: free" \
 		"coarse_cells: true" \
-		"clock: ['clk']" \
+		"clock: [$(subst $(tools_space),$(tools_comma) ,$(foreach clock,$(or $(strip $(9)),clk),'$(clock)'))]" \
 		"$(if $(7),constants: {$(subst :,: ,$(subst $(tools_space),$(tools_comma) ,$(strip $(7))))})" \
+		"$(if $(10),reset: {$(subst :,: ,$(subst $(tools_space),$(tools_comma) ,$(strip $(10))))})" \
+		"$(if $(10),reset_cycles: 4)" \
+		$(foreach setting,$(11),"$(subst :,: ,$(setting))") \
 		"$(if $(6),hints: ['in/stages'])" \
 		"threads: $(THREADS)" \
 		"budget_wall_s: 3600" \
