@@ -85,3 +85,27 @@ $(ENGINE_ECO_BUILD)/equiv.done: $(ENGINE_ECO_BUILD)/layout.done $(ENGINE_ECO_BUI
 
 .PHONY: eco-engine-equiv
 eco-engine-equiv: $(ENGINE_ECO_BUILD)/equiv.done
+
+# Abstract views of the ECO engine
+# They are written as the engine's own views are, each corner in a session of its own, from
+# the ECO database and its parasitics.
+ENGINE_ECO_VIEWS := $(ENGINE_ECO_BUILD)/views
+ENGINE_ECO_VIEW_FILES := $(ENGINE_ECO_VIEWS)/$(ENGINE).lef \
+	$(foreach corner,$(ENGINE_VIEW_CORNERS),$(ENGINE_ECO_VIEWS)/$(ENGINE)_$(corner).lib)
+
+$(ENGINE_ECO_VIEWS)/$(ENGINE)_abstract.sdc: $(ENGINE_FLOW_SDC)
+	mkdir -p $(dir $@)
+	grep -v -e '^set_driving_cell' -e '^set_timing_derate' $< > $@
+
+$(ENGINE_ECO_VIEWS)/$(ENGINE).lef: $(ENGINE_ECO_BUILD)/layout.done flow/common/write_views.tcl
+	mkdir -p $(dir $@)
+	$(call flow_stage,$(ENGINE_CONFIG),$(ENGINE_ECO_WORK),run RUN_SCRIPT=$(abspath flow/common/write_views.tcl) \
+		RUN_LOG_NAME_STEM=write_lef VIEW_DATABASE=6_final.odb VIEW_CORNER=none VIEW_LEF=$(abspath $@))
+
+$(ENGINE_ECO_VIEWS)/$(ENGINE)_%.lib: $(ENGINE_ECO_BUILD)/layout.done flow/common/write_views.tcl $(ENGINE_ECO_VIEWS)/$(ENGINE)_abstract.sdc
+	$(call flow_stage,$(ENGINE_CONFIG),$(ENGINE_ECO_WORK),run RUN_SCRIPT=$(abspath flow/common/write_views.tcl) \
+		RUN_LOG_NAME_STEM=write_lib_$* VIEW_DATABASE=6_final.odb VIEW_SPEF=6_final.spef VIEW_CORNER=$* \
+		VIEW_SDC=$(abspath $(ENGINE_ECO_VIEWS)/$(ENGINE)_abstract.sdc) VIEW_LIB=$(abspath $@))
+
+.PHONY: eco-engine-views
+eco-engine-views: $(ENGINE_ECO_VIEW_FILES)
