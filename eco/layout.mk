@@ -109,3 +109,66 @@ $(ENGINE_ECO_VIEWS)/$(ENGINE)_%.lib: $(ENGINE_ECO_BUILD)/layout.done flow/common
 
 .PHONY: eco-engine-views
 eco-engine-views: $(ENGINE_ECO_VIEW_FILES)
+
+# Top layout ECO
+TOP_ECO_BUILD := $(BUILD)/eco/$(TOP)
+TOP_ECO_STAMPS := $(TOP_ECO_BUILD)/stamps
+TOP_ECO_WORK := $(TOP_ECO_BUILD)/flow
+TOP_ECO_SCRIPT := flow/eco/$(TOP)_eco.tcl
+TOP_ECO_OUTPUT := $(TOP_ECO_BUILD)/$(TOP)_eco
+TOP_ECO_ENGINE_VIEWS := $(ENGINE_ECO_VIEWS)/$(ENGINE).lef $(ENGINE_ECO_VIEWS)/$(ENGINE)_slow.lib \
+	$(ENGINE_ECO_VIEWS)/$(ENGINE)_fast.lib
+
+# Frozen top layout and its synthesis
+TOP_ECO_FROZEN ?= $(TOP_RESULTS)
+TOP_ECO_FROZEN_SYNTH ?= $(TOP_SYNTH)
+TOP_ECO_FROZEN_FILES := $(addprefix $(TOP_ECO_FROZEN)/6_final.,odb sdc spef)
+
+ifeq ($(abspath $(TOP_ECO_FROZEN)),$(abspath $(TOP_RESULTS)))
+$(TOP_ECO_FROZEN_FILES): $(TOP_BUILD)/final.done ;
+endif
+
+.PHONY: help-eco-top
+help-eco-top:
+	@echo "Layout ECO of the top (disable_cdf_update), on the ECO engine:"
+	@echo "  eco-engine-views   LEF and Liberty of each corner of the ECO engine ($(ENGINE_ECO_VIEWS))"
+	@echo "  eco-top-layout     spare cells wired into the frozen routed top, routed, timed and streamed"
+	@echo "                     with the ECO engine in each engine instance ($(TOP_ECO_OUTPUT).odb, .def, .v, .spef, .gds)"
+	@echo "  eco-top-timing     setup and hold of the top ECO layout in each mode and corner"
+	@echo "  Set TOP_ECO_FROZEN to the frozen top results folder, TOP_ECO_FROZEN_SYNTH to its synthesis."
+
+# ECO layout
+# The top is timed on the ECO engine's views, and the GDS merge takes each engine from the ECO
+# engine's GDS.
+$(eval $(call stage_stamp,$(TOP_ECO_STAMPS)/layout,$(TOP_ECO_FROZEN_FILES) $(TOP_ECO_SCRIPT) $(TOP_CONFIG) \
+	$(TOP_FLOW)/slow_nets.tcl $(TOP_ECO_ENGINE_VIEWS)))
+
+$(TOP_ECO_BUILD)/layout.done: export LEIRIA_ENGINE_VIEWS = $(abspath $(ENGINE_ECO_VIEWS))
+$(TOP_ECO_BUILD)/layout.done: $(TOP_ECO_STAMPS)/layout $(ENGINE_ECO_BUILD)/layout.done
+	rm -f $@
+	rm -rf $(TOP_ECO_WORK)
+	mkdir -p $(TOP_ECO_WORK)/results
+	$(call flow_stage,$(TOP_CONFIG),$(TOP_ECO_WORK),run RUN_SCRIPT=$(abspath $(TOP_ECO_SCRIPT)) \
+		RUN_LOG_NAME_STEM=eco ECO_FROZEN_DB=$(abspath $(TOP_ECO_FROZEN))/6_final.odb \
+		ECO_FROZEN_SDC=$(abspath $(TOP_ECO_FROZEN))/6_final.sdc ECO_FROZEN_SPEF=$(abspath $(TOP_ECO_FROZEN))/6_final.spef \
+		ECO_OUTPUT=$(abspath $(TOP_ECO_OUTPUT)))
+	for kind in odb def spef; do cp $(TOP_ECO_OUTPUT).$$kind $(TOP_ECO_WORK)/results/6_final.$$kind; done
+	cp $(TOP_ECO_FROZEN)/6_final.sdc $(TOP_ECO_WORK)/results/6_final.sdc
+	$(call flow_stage,$(TOP_CONFIG),$(TOP_ECO_WORK),do-gds LEIRIA_ENGINE_GDS=$(abspath $(ENGINE_ECO_OUTPUT)).gds)
+	test -s $(TOP_ECO_WORK)/results/6_final.gds
+	cp $(TOP_ECO_WORK)/results/6_final.gds $(TOP_ECO_OUTPUT).gds
+	touch $@
+
+.PHONY: eco-top-layout
+eco-top-layout: $(TOP_ECO_BUILD)/layout.done
+
+# Routed timing of the top ECO in each mode, each corner from the ECO's parasitics
+$(TOP_ECO_BUILD)/timing_eco_%.rpt: export LEIRIA_ENGINE_VIEWS = $(abspath $(ENGINE_ECO_VIEWS))
+$(TOP_ECO_BUILD)/timing_eco_%.rpt: $(TOP_ECO_BUILD)/layout.done flow/common/report_final.tcl sdc/$(TOP)_%.sdc
+	$(call flow_stage,$(TOP_CONFIG),$(TOP_ECO_WORK),run RUN_SCRIPT=$(abspath flow/common/report_final.tcl) \
+		RUN_LOG_NAME_STEM=report_eco_$* FINAL_DATABASE=6_final.odb FINAL_SPEF=6_final.spef ENGINE_MACRO_HALO=2.0 \
+		FINAL_SDC=$(abspath sdc/$(TOP)_$*.sdc) FINAL_REPORT=$(abspath $@).new)
+	mv $@.new $@
+
+.PHONY: eco-top-timing
+eco-top-timing: $(foreach mode,$(TOP_MODES),$(TOP_ECO_BUILD)/timing_eco_$(mode).rpt)
