@@ -135,6 +135,7 @@ help-eco-top:
 	@echo "  eco-top-layout     spare cells wired into the frozen routed top, routed, timed and streamed"
 	@echo "                     with the ECO engine in each engine instance ($(TOP_ECO_OUTPUT).odb, .def, .v, .spef, .gds)"
 	@echo "  eco-top-timing     setup and hold of the top ECO layout in each mode and corner"
+	@echo "  eco-top-equiv      equivalence of the top ECO netlist against the patched RTL, engines at their pins"
 	@echo "  Set TOP_ECO_FROZEN to the frozen top results folder, TOP_ECO_FROZEN_SYNTH to its synthesis."
 
 # ECO layout
@@ -172,3 +173,27 @@ $(TOP_ECO_BUILD)/timing_eco_%.rpt: $(TOP_ECO_BUILD)/layout.done flow/common/repo
 
 .PHONY: eco-top-timing
 eco-top-timing: $(foreach mode,$(TOP_MODES),$(TOP_ECO_BUILD)/timing_eco_$(mode).rpt)
+
+# Equivalence of the top ECO netlist and the patched RTL
+# The engines are black boxes at their pins, read from the ECO engine's slow view, as are the
+# SRAMs. The scan outputs leave both designs, because chains 16 to 19 exist only in the layout.
+# Both resets are named, so that the proof starts both designs from reset. Registers without a
+# reset, such as the FIFO entries, may take any value after it, and the synthesized clock gates
+# may stand for the register enables of the RTL. The check still ends without an answer (exit 2)
+# within its hour, finding no relation between the registers.
+TOP_ECO_EQUIV_SETTINGS := unset_registers:chosen_after_reset clock_gates:as_enables
+TOP_ECO_SOURCES := $(addprefix $(ENGINE_ECO_RTL)/,$(filter-out rtl/engine/%,$(TOP_SOURCES)))
+TOP_ECO_LIBS := $(KIT_SLOW_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
+	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(abspath $(ENGINE_ECO_VIEWS))/$(ENGINE)_slow.lib
+
+$(TOP_ECO_BUILD)/sources.f: $(ENGINE_ECO_RTL)/patched.done
+	mkdir -p $(dir $@)
+	printf '%s\n' $(TOP_ECO_SOURCES) > $@
+
+$(TOP_ECO_BUILD)/equiv.done: $(TOP_ECO_BUILD)/layout.done $(TOP_ECO_BUILD)/sources.f
+	rm -f $@
+	$(call equivalence,$(TOP),$(TOP_ECO_BUILD)/sources.f,$(TOP_ECO_OUTPUT).v,$(BUILD_REAL)/eco/$(TOP)/equiv,$(TOP_ECO_LIBS),$(TOP_ECO_FROZEN_SYNTH)/stages,scan_en:0,scan_out,clk hclk,rst_n:0 hresetn:0,$(TOP_ECO_EQUIV_SETTINGS))
+	touch $@
+
+.PHONY: eco-top-equiv
+eco-top-equiv: $(TOP_ECO_BUILD)/equiv.done
