@@ -86,3 +86,98 @@ block, frames               writes FRAME_CONFIG[29] and expects it to read  FAIL
 =========================== =============================================== ========
 
 These tests follow the frozen design and change with the tests patch.
+
+Layout ECO
+----------
+
+The layout ECO changes the frozen routed databases of both levels by hand,
+with the spare cells that each level carries, and leaves every other cell
+where it stands. The scripts in ``flow/eco`` trace the nets that the change
+joins from register names, check that the logic around them is what they
+expect, and stop with an error where it is not. They then wire the spares,
+take the wires off the nets whose pins changed, route those nets again and
+extract the result. Timing repair runs only where a corner has negative
+slack. The GDS comes from the flow's own merge, on a results folder whose
+final DEF is the ECO's.
+
+The targets are in ``eco/layout.mk``. Point them at a copy of the signed-off
+results with ``ENGINE_ECO_FROZEN`` and ``TOP_ECO_FROZEN`` (the folders with
+``6_final.odb``, ``.sdc`` and ``.spef``) and at the synthesis folders with
+``ENGINE_ECO_FROZEN_SYNTH`` and ``TOP_ECO_FROZEN_SYNTH``:
+
+=========================== ===================================================
+target                      result
+=========================== ===================================================
+``eco-engine-layout``       ``build/eco/tile_engine/tile_engine_eco``
+                            (``.odb``, ``.def``, ``.v``, ``.spef``, ``.gds``)
+``eco-engine-views``        LEF and slow, typical and fast Liberty of the ECO
+                            engine in ``build/eco/tile_engine/views``
+``eco-top-layout``          ``build/eco/leiria_ec/leiria_ec_eco`` with the
+                            same five files, timed on the ECO engine's views
+                            and with the ECO engine's GDS in each instance
+``eco-top-timing``          setup and hold of the top ECO in each mode
+``eco-top-equiv``           equivalence of the top ECO netlist and the patched
+                            RTL
+=========================== ===================================================
+
+The ECO engine's LEF is the frozen one, because the ECO moves no pin and
+changes no blockage. Its Liberty changes by the new arcs of
+``sym_data[21]``.
+
+Top
+~~~
+
+The top uses thirteen of the 22 spare cells beside the distributor:
+
+============================== ==============================================
+spares                         function
+============================== ==============================================
+``spare_dffhqnx1_0``,          FRAME_CONFIG[29] (``u_registers``), which
+``spare_ao22x1_0``,            holds and loads through the AO22 on the same
+``spare_invx2_0``,             hold and write terms as INIT_BANK, with the
+``spare_nor2x1_0``             NOR2 inverting ``wdata[29]``
+``spare_oa22x2_0``,            bit 29 of the register response: the old two
+``spare_oa22x2_1``,            terms of ``response_data[29]`` with the
+``spare_nor2x1_1``             FRAME_CONFIG read select added
+``spare_dffhqnx1_1``,          the frame's copy in the distributor, loaded
+``spare_ao22x1_1``,            at FRAME_START with the core reset
+``spare_nor2x1_2``,
+``spare_invx2_1``
+``spare_bufx2_0``,             the copy to bit 21 of the east channel and of
+``spare_bufx2_1``              the three west channels
+============================== ==============================================
+
+The D pin of each channel's ``engine_data[21]`` takes the copy. These
+registers load behind the channel's clock gate, so no hold term is needed.
+The old drivers of those pins and of ``response_data[29]`` stay in place
+without a load, as do the 20 flops of the tokenizer's bit 21. The east
+channel's net was slower than the 250 ps aim of the routed flow, so it got
+one new buffer (``slew_buffer8843``, BUFx6f). Detailed routing left no
+violation, and no cell moved.
+
+Slack of the router's own report on the final parasitics, with the engines
+on the ECO views, before and after the ECO:
+
+====== ====== =============== =============== =============== ===============
+mode   corner setup, frozen   setup, ECO      hold, frozen    hold, ECO
+====== ====== =============== =============== =============== ===============
+func   slow   110.4 ps        110.4 ps        6.4 ps          6.6 ps
+func   fast   283.6 ps        283.6 ps        -0.8 ps         -0.8 ps
+shift  slow   492.7 ps        491.8 ps        6.4 ps          6.6 ps
+shift  fast   759.9 ps        760.0 ps        -0.8 ps         -0.8 ps
+====== ====== =============== =============== =============== ===============
+
+The fast-corner hold miss of 0.8 ps is the frozen layout's, at
+``u_assembler.skid_valid``, and the ECO does not touch that path.
+
+The equivalence check compares the engines and SRAMs at their pins, from
+the ECO engine's slow view and the SRAMs' views, and starts both designs
+from ``rst_n`` and ``hresetn`` held low for four cycles, with ``clk`` and
+``hclk`` as clocks and ``scan_en`` held low. The scan outputs are taken off
+both designs, because chains 16 to 19 exist only in the layout.
+
+The check of the top does not decide. It ends with exit 2 (INCONCLUSIVE,
+budget exhausted) after an hour, because it finds no relation between the
+registers of the two designs and leaves the 256 clock gates of synthesis
+without a partner. It is therefore no pass. Without ``unset_registers``
+and ``clock_gates`` it ended the same way after half an hour.
