@@ -86,6 +86,119 @@ $(ENGINE_ECO_BUILD)/equiv.done: $(ENGINE_ECO_BUILD)/layout.done $(ENGINE_ECO_BUI
 .PHONY: eco-engine-equiv
 eco-engine-equiv: $(ENGINE_ECO_BUILD)/equiv.done
 
+# Abstract views of the ECO engine
+# They are written as the engine's own views are, each corner in a session of its own, from
+# the ECO database and its parasitics.
+ENGINE_ECO_VIEWS := $(ENGINE_ECO_BUILD)/views
+ENGINE_ECO_VIEW_FILES := $(ENGINE_ECO_VIEWS)/$(ENGINE).lef \
+	$(foreach corner,$(ENGINE_VIEW_CORNERS),$(ENGINE_ECO_VIEWS)/$(ENGINE)_$(corner).lib)
+
+$(ENGINE_ECO_VIEWS)/$(ENGINE)_abstract.sdc: $(ENGINE_FLOW_SDC)
+	mkdir -p $(dir $@)
+	grep -v -e '^set_driving_cell' -e '^set_timing_derate' $< > $@
+
+$(ENGINE_ECO_VIEWS)/$(ENGINE).lef: $(ENGINE_ECO_BUILD)/layout.done flow/common/write_views.tcl
+	mkdir -p $(dir $@)
+	$(call flow_stage,$(ENGINE_CONFIG),$(ENGINE_ECO_WORK),run RUN_SCRIPT=$(abspath flow/common/write_views.tcl) \
+		RUN_LOG_NAME_STEM=write_lef VIEW_DATABASE=6_final.odb VIEW_CORNER=none VIEW_LEF=$(abspath $@))
+
+$(ENGINE_ECO_VIEWS)/$(ENGINE)_%.lib: $(ENGINE_ECO_BUILD)/layout.done flow/common/write_views.tcl $(ENGINE_ECO_VIEWS)/$(ENGINE)_abstract.sdc
+	$(call flow_stage,$(ENGINE_CONFIG),$(ENGINE_ECO_WORK),run RUN_SCRIPT=$(abspath flow/common/write_views.tcl) \
+		RUN_LOG_NAME_STEM=write_lib_$* VIEW_DATABASE=6_final.odb VIEW_SPEF=6_final.spef VIEW_CORNER=$* \
+		VIEW_SDC=$(abspath $(ENGINE_ECO_VIEWS)/$(ENGINE)_abstract.sdc) VIEW_LIB=$(abspath $@))
+
+.PHONY: eco-engine-views
+eco-engine-views: $(ENGINE_ECO_VIEW_FILES)
+
+# Top layout ECO
+TOP_ECO_BUILD := $(BUILD)/eco/$(TOP)
+TOP_ECO_STAMPS := $(TOP_ECO_BUILD)/stamps
+TOP_ECO_WORK := $(TOP_ECO_BUILD)/flow
+TOP_ECO_SCRIPT := flow/eco/$(TOP)_eco.tcl
+TOP_ECO_OUTPUT := $(TOP_ECO_BUILD)/$(TOP)_eco
+TOP_ECO_ENGINE_VIEWS := $(ENGINE_ECO_VIEWS)/$(ENGINE).lef $(ENGINE_ECO_VIEWS)/$(ENGINE)_slow.lib \
+	$(ENGINE_ECO_VIEWS)/$(ENGINE)_fast.lib
+
+# Frozen top layout and its synthesis
+TOP_ECO_FROZEN ?= $(TOP_RESULTS)
+TOP_ECO_FROZEN_SYNTH ?= $(TOP_SYNTH)
+TOP_ECO_FROZEN_FILES := $(addprefix $(TOP_ECO_FROZEN)/6_final.,odb sdc spef)
+
+ifeq ($(abspath $(TOP_ECO_FROZEN)),$(abspath $(TOP_RESULTS)))
+$(TOP_ECO_FROZEN_FILES): $(TOP_BUILD)/final.done ;
+endif
+
+.PHONY: help-eco-top
+help-eco-top:
+	@echo "Layout ECO of the top (disable_cdf_update), on the ECO engine:"
+	@echo "  eco-engine-views   LEF and Liberty of each corner of the ECO engine ($(ENGINE_ECO_VIEWS))"
+	@echo "  eco-top-layout     spare cells wired into the frozen routed top, routed, timed and streamed"
+	@echo "                     with the ECO engine in each engine instance ($(TOP_ECO_OUTPUT).odb, .def, .v, .spef, .gds)"
+	@echo "  eco-top-timing     setup and hold of the top ECO layout in each mode and corner"
+	@echo "  eco-top-equiv      equivalence of the top ECO netlist against the patched RTL, engines at their pins"
+	@echo "  Set TOP_ECO_FROZEN to the frozen top results folder, TOP_ECO_FROZEN_SYNTH to its synthesis."
+
+# ECO layout
+# The top is timed on the ECO engine's views, and the GDS merge takes each engine from the ECO
+# engine's GDS.
+$(eval $(call stage_stamp,$(TOP_ECO_STAMPS)/layout,$(TOP_ECO_FROZEN_FILES) $(TOP_ECO_SCRIPT) $(TOP_CONFIG) \
+	$(TOP_FLOW)/slow_nets.tcl $(TOP_ECO_ENGINE_VIEWS)))
+
+$(TOP_ECO_BUILD)/layout.done: export LEIRIA_ENGINE_VIEWS = $(abspath $(ENGINE_ECO_VIEWS))
+$(TOP_ECO_BUILD)/layout.done: $(TOP_ECO_STAMPS)/layout $(ENGINE_ECO_BUILD)/layout.done
+	rm -f $@
+	rm -rf $(TOP_ECO_WORK)
+	mkdir -p $(TOP_ECO_WORK)/results
+	$(call flow_stage,$(TOP_CONFIG),$(TOP_ECO_WORK),run RUN_SCRIPT=$(abspath $(TOP_ECO_SCRIPT)) \
+		RUN_LOG_NAME_STEM=eco ECO_FROZEN_DB=$(abspath $(TOP_ECO_FROZEN))/6_final.odb \
+		ECO_FROZEN_SDC=$(abspath $(TOP_ECO_FROZEN))/6_final.sdc ECO_FROZEN_SPEF=$(abspath $(TOP_ECO_FROZEN))/6_final.spef \
+		ECO_OUTPUT=$(abspath $(TOP_ECO_OUTPUT)))
+	for kind in odb def spef; do cp $(TOP_ECO_OUTPUT).$$kind $(TOP_ECO_WORK)/results/6_final.$$kind; done
+	cp $(TOP_ECO_FROZEN)/6_final.sdc $(TOP_ECO_WORK)/results/6_final.sdc
+	$(call flow_stage,$(TOP_CONFIG),$(TOP_ECO_WORK),do-gds LEIRIA_ENGINE_GDS=$(abspath $(ENGINE_ECO_OUTPUT)).gds)
+	test -s $(TOP_ECO_WORK)/results/6_final.gds
+	cp $(TOP_ECO_WORK)/results/6_final.gds $(TOP_ECO_OUTPUT).gds
+	touch $@
+
+.PHONY: eco-top-layout
+eco-top-layout: $(TOP_ECO_BUILD)/layout.done
+
+# Routed timing of the top ECO in each mode, each corner from the ECO's parasitics
+$(TOP_ECO_BUILD)/timing_eco_%.rpt: export LEIRIA_ENGINE_VIEWS = $(abspath $(ENGINE_ECO_VIEWS))
+$(TOP_ECO_BUILD)/timing_eco_%.rpt: $(TOP_ECO_BUILD)/layout.done flow/common/report_final.tcl sdc/$(TOP)_%.sdc
+	$(call flow_stage,$(TOP_CONFIG),$(TOP_ECO_WORK),run RUN_SCRIPT=$(abspath flow/common/report_final.tcl) \
+		RUN_LOG_NAME_STEM=report_eco_$* FINAL_DATABASE=6_final.odb FINAL_SPEF=6_final.spef ENGINE_MACRO_HALO=2.0 \
+		FINAL_SDC=$(abspath sdc/$(TOP)_$*.sdc) FINAL_REPORT=$(abspath $@).new)
+	mv $@.new $@
+
+.PHONY: eco-top-timing
+eco-top-timing: $(foreach mode,$(TOP_MODES),$(TOP_ECO_BUILD)/timing_eco_$(mode).rpt)
+
+# Equivalence of the top ECO netlist and the patched RTL
+# The engines are black boxes at their pins, read from the ECO engine's slow view, as are the
+# SRAMs. The scan outputs leave both designs, because chains 16 to 19 exist only in the layout.
+# Both resets are named, so that the proof starts both designs from reset. Registers without a
+# reset, such as the FIFO entries, may take any value after it, and the synthesized clock gates
+# may stand for the register enables of the RTL. The check still ends without an answer (exit 2)
+# within its hour, finding no relation between the registers.
+TOP_ECO_EQUIV_SETTINGS := unset_registers:chosen_after_reset clock_gates:as_enables
+TOP_ECO_SOURCES := $(addprefix $(ENGINE_ECO_RTL)/,$(filter-out rtl/engine/%,$(TOP_SOURCES)))
+TOP_ECO_LIBS := $(KIT_SLOW_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
+	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(abspath $(ENGINE_ECO_VIEWS))/$(ENGINE)_slow.lib
+
+$(TOP_ECO_BUILD)/sources.f: $(ENGINE_ECO_RTL)/patched.done
+	mkdir -p $(dir $@)
+	printf '%s\n' $(TOP_ECO_SOURCES) > $@
+
+$(TOP_ECO_BUILD)/equiv.done: $(TOP_ECO_BUILD)/layout.done $(TOP_ECO_BUILD)/sources.f
+	rm -f $@
+	$(call equivalence,$(TOP),$(TOP_ECO_BUILD)/sources.f,$(TOP_ECO_OUTPUT).v,$(BUILD_REAL)/eco/$(TOP)/equiv,$(TOP_ECO_LIBS),$(TOP_ECO_FROZEN_SYNTH)/stages,scan_en:0,scan_out,clk hclk,rst_n:0 hresetn:0,$(TOP_ECO_EQUIV_SETTINGS))
+	touch $@
+
+.PHONY: eco-top-equiv
+eco-top-equiv: $(TOP_ECO_BUILD)/equiv.done
+
+
 # Whole sign-off of the engine's ECO layout, run from the tree
 # A recorded run writes its figures to the tree's runs/signoff.csv, which is
 # copied back to the repository's.
@@ -93,4 +206,11 @@ eco-engine-equiv: $(ENGINE_ECO_BUILD)/equiv.done
 eco-engine-signoff: $(ECO_BUILD)/tree.done $(ENGINE_ECO_BUILD)/layout.done
 	cd $(ECO_TREE) && signoff run signoff/tile_engine_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD_ARG) \
 		--out $(abspath $(BUILD))/signoff/tile_engine_eco
+	$(if $(SIGNOFF_RECORD),cp $(ECO_TREE)/runs/signoff.csv runs/signoff.csv)
+
+# Whole sign-off of the top's ECO layout, run from the tree, after the ECO engine's
+.PHONY: eco-top-signoff
+eco-top-signoff: $(ECO_BUILD)/tree.done $(TOP_ECO_BUILD)/layout.done $(ENGINE_ECO_VIEW_FILES)
+	cd $(ECO_TREE) && signoff run signoff/leiria_ec_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD_ARG) \
+		--out $(abspath $(BUILD))/signoff/leiria_ec_eco
 	$(if $(SIGNOFF_RECORD),cp $(ECO_TREE)/runs/signoff.csv runs/signoff.csv)
