@@ -18,12 +18,12 @@ gds = "$build/eco/leiria_ec/leiria_ec_eco.gds"
 start = "$build/leiria_ec/flow/results/6_final.def"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline", "placement"]
 except = [
-  "u_registers.disable_cdf_update",
-  "u_distributor.disable_cdf_update",
+  "spare_dffhqnx1_0",
+  "spare_dffhqnx1_1",
   "u_registers.response_data",
   "u_distributor.g_engine*.u_channel.engine_data",
 ]
-reason = "the ECO adds the FRAME_CONFIG[29] flop and its copy at FRAME_START, reads the bit back in the register response, and puts the copy into bit 21 of each symbol channel's engine word"
+reason = "the ECO makes spare flops spare_dffhqnx1_0 and spare_dffhqnx1_1 the FRAME_CONFIG[29] flop and its copy at FRAME_START, reads the bit back in the register response, and puts the copy into bit 21 of each symbol channel's engine word"
 
 [[mode]]
 name = "func"
