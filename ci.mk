@@ -27,10 +27,18 @@ docs-check:
 # Coverage joins at RTL freeze
 SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 
+# The two levels run side by side, 7 cores each, to keep CI within 20 minutes.
+CI_JOBS ?= 7
+
 .PHONY: signoff-function
 signoff-function:
-	signoff run signoff/tile_engine.toml --only $(SIGNOFF_FUNCTION) -j $(THREADS) --out $(BUILD)/signoff/ci_tile_engine
-	signoff run signoff/leiria_ec.toml --only $(SIGNOFF_FUNCTION) -j $(THREADS) --out $(BUILD)/signoff/ci_leiria_ec
+	signoff run signoff/tile_engine.toml --only $(SIGNOFF_FUNCTION) -j $(CI_JOBS) --out $(BUILD)/signoff/ci_tile_engine & \
+	engine=$$!; \
+	signoff run signoff/leiria_ec.toml --only $(SIGNOFF_FUNCTION) -j $(CI_JOBS) --out $(BUILD)/signoff/ci_leiria_ec; \
+	top=$$?; \
+	wait $$engine; engine=$$?; \
+	echo "signoff-function: engine exit $$engine, top exit $$top"; \
+	test $$engine -eq 0 -a $$top -eq 0
 
 # Every step, with a count of passes and failures
 CI_STEPS ?= model-test cases-check docs-check signoff-function eco-function test-eco-tree ci test-check-floorplan \

@@ -39,9 +39,10 @@ eco-tree: $(ECO_BUILD)/tree.done
 eco-function: $(ECO_BUILD)/tree.done
 	status=0; \
 	for config in $(ECO_CONFIGS); do \
-		(cd $(ECO_TREE) && signoff run signoff/$$config.toml --only lock,design,bench -j $(THREADS) \
-			--out $(abspath $(BUILD))/signoff/eco_function_$$config) || status=1; \
+		(cd $(ECO_TREE) && signoff run signoff/$$config.toml --only lock,design,bench -j $(CI_JOBS) \
+			--out $(abspath $(BUILD))/signoff/eco_function_$$config) & \
 	done; \
+	for config in $(ECO_CONFIGS); do wait -n || status=1; done; \
 	exit $$status
 
 # The ECO tree from a patch that does not apply, which must fail
