@@ -84,6 +84,8 @@ export SETUP_SLACK_MARGIN = 5
 # 6.4 ps worse than repair on the global routes (run leiria_ec_07), with the SRAM clock pins at the
 # ends of long leaves.
 export HOLD_SLACK_MARGIN = 8
+# The detailed-route stage does not see HOLD_SLACK_MARGIN, so its hold repair reads this copy.
+export LEIRIA_ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 export LEIRIA_HOLD_CLASSES = $(LEIRIA_ROOT)/flow/common/hold_classes.tcl
 
 # Clock tree

@@ -73,7 +73,7 @@ set inputs [unbuffered_inputs]
 puts "drt: [dict size $inputs] inputs without a buffer: [dict values $inputs]"
 buffer_slow_nets $inputs
 set hold_args [expr {[info exists ::env(HOLD_REPAIR_ARGS)] ? $::env(HOLD_REPAIR_ARGS) : {}}]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$hold_args
+repair_timing -hold -hold_margin $::env(LEIRIA_ROUTED_HOLD_MARGIN) {*}$hold_args
 set touched {}
 set added 0
 foreach inst [$block getInsts] {
