@@ -83,11 +83,14 @@ proc register {pattern} {
     return [[ord::get_db_block] findInst [lindex $found 0]]
 }
 
-# Find the gate that drives a net and its input nets
+# Find the gate that drives a net, through any buffers, and its input nets
 proc gate_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             set inst [$iterm getInst]
+            if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+                return [gate_of [[$inst findITerm A] getNet]]
+            }
             set inputs {}
             foreach input [$inst getITerms] {
                 if {[$input isInputSignal]} {
