@@ -240,3 +240,55 @@ does not allow.
      - block bench run test=backpressure, at the ports; the same run with
        ``+define+LEIRIA_EC_TB_PROBE`` for the internal checks, outside
        sign-off, which forbids a bench to reach inside the design
+   * - F4
+     - Hold repair put 1,836 buffers into the engine (18% of its cells,
+       run tile_engine_02) and 5,708 into the top (35% of its own cells,
+       run leiria_ec_05). A layout that is a third hold buffers has less
+       room for the ECO and spends power on delay.
+     - medium
+     - Flow change, no RTL change. Each repair now reports its hold
+       endpoints by class (scan input, SRAM input, partition input and
+       output, input port, other) with count, median slack and clock skew
+       at the fast corner. At an aim of 10 ps over the uncertainty most
+       scan and SRAM endpoints were repaired only for the aim (engine:
+       190 scan and 82 SRAM endpoints under 10 ps, against 27 and 1 under
+       3 ps), so the engine's aim is now 3 ps. At the top, sign-off read
+       some SRAM inputs up to 8 ps worse on the routed wires than repair on
+       the global routes, so the top aims 8 ps and mends the last misses on
+       the extracted routes after detailed routing. The router also padded
+       endpoints that
+       already met the aim against crosstalk, which no limit asks for
+       (about 1,800 buffers at the top's global route), and now repairs
+       only missed endpoints. What is left has its cause in the design:
+       input ports, whose budget counts from the mean clock arrival while
+       the registers behind them are clocked 20 ps (engine) to 33 ps (top)
+       after it, SRAM inputs (the SRAM's 50 ps hold at every corner) and
+       the engines' outputs at the top. At the top the mean arrival of the
+       whole block, engines included, lies later than the top's own, so
+       the layout's constraints time the hold of the ``clk``-domain data
+       inputs 20 ps early, and the engine's times its data inputs 8 ps
+       early for the shift that sign-off reads on the routed tree. The
+       counts by class are in the run records.
+     - runs leiria_ec_07 (flat timing missed 11.9 ps on
+       ``m_axis_tready`` with the 3 ps aim alone), tile_engine_05 and
+       leiria_ec_08 (hold buffers and classes before and after)
+   * - F5
+     - Global routing ended with 722 overflowed tracks in the engine (run
+       tile_engine_02) and 8,313 at the top (run leiria_ec_05). Detailed
+       routing cleared them, but a layout with no room at global route
+       will not take an ECO.
+     - medium
+     - Flow change. Global routing reserved a quarter of every layer, and
+       M5 to M7 now keep a tenth, since only the vias of passing nets use
+       their tracks. The top's M6 straps, which take tracks from the only
+       horizontal layer over the SRAMs, now stand at 10.8 um in place of
+       5.4. The engine's M6 straps were spaced the same way, which cleared
+       its overflow, but the engines' current then met the top's M7 at half
+       the crossings and the top's static drop rose to 2.54% (limit 2.2%,
+       run leiria_ec_07), so they are back at 5.4 um. The hold-repair
+       change of F4 took about 4,000 buffers out of the top's strip. The
+       overflow left at the top lies in the horizontal bands between the
+       engines' pin rows and the store SRAMs, on gcell edges that still
+       have free tracks, and is listed as open.
+     - runs tile_engine_04, leiria_ec_07, tile_engine_05 and leiria_ec_08
+       (overflow by layer)

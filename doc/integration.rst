@@ -183,11 +183,15 @@ contents through a ``rst_n`` reset.
 Late ECO
 --------
 
-Support for the frame header's disable_cdf_update flag will follow as an
-ECO on the signed-off block. It changes no pin, outline or macro position,
-so the LEF and the bump assumptions above stay valid. After the ECO,
-FRAME_CONFIG bit 29 becomes DISABLE_CDF_UPDATE: write it with the frame
-header's flag, and the engines then skip the CDF adaptation for that
-frame. Until then the bit reads 0 and ignores writes, so firmware can write
-it already. Bit 21 of the symbol word is reserved for the same flag and the
-tokenizer should drive it 0.
+Support for the frame header's disable_cdf_update flag comes as a late ECO
+on the signed-off layouts. The RTL change is kept as a patch, and layout
+scripts wire spare cells into the routed database of each level, so the
+ECO changes no pin, outline or macro position, and the LEF, the port
+budgets and the bump assumptions above hold for both layouts. With the ECO,
+FRAME_CONFIG bit 29 is DISABLE_CDF_UPDATE, 0 after reset and taken at
+FRAME_START with the other frame settings. Write it with the frame header's
+flag. The engines then code the frame without adapting the CDFs, and the
+update tile's save writes the rows as they were loaded, with the counters
+cleared. Without the ECO the bit reads 0 and ignores writes, so firmware
+can write it in either case. Bit 21 of the symbol word is reserved for the
+flag, so drive it 0. The README states which layout is signed off.

@@ -11,3 +11,8 @@ leiria_ec_04,2026-12-23,leiria_ec,signoff,55.6,0.0,7.7,6598,0,4343.4,2c60c67-dir
 leiria_ec_05,2026-12-23,leiria_ec,signoff,58.4,0.0,9.3,8313,0,4450.9,99fb7ef-dirty,M8 in 0.48 um straps (drop 2.02%); slow nets buffered on extracted routes; 3 scan_en pins at 320.6 ps; all else passes but record
 tile_engine_03,2026-12-23,tile_engine,signoff,48.8,0.0,9.0,,0,2349.3,5b6bb4d,outline frozen; recorded; SIGNOFF PASS
 leiria_ec_06,2026-12-23,leiria_ec,signoff,62.8,0.0,9.3,,0,4236.9,1bae492,layout constraints imported with scan_en free; recorded; SIGNOFF PASS
+tile_engine_04,2026-12-23,tile_engine,signoff,55.2,0.0,2.0,0,0,2235.2,39f5ad8,clean clone; hold aim 3 ps and missed-only repair (698 hold buffers); M6 straps at 10.8 um; SIGNOFF PASS
+leiria_ec_07,2026-12-23,leiria_ec,signoff,115.2,0.0,-1.5,120,0,4010.5,39f5ad8,clean clone; 1613 hold buffers; fails sdc (hresetn budget) slack (m_axis_tready hold) and ir (2.54% with engine M6 at 10.8 um); flat hold -11.9 ps
+tile_engine_05,2026-12-23,tile_engine,signoff,27.5,0.0,1.8,6,0,2283.3,cb88242,clean clone; M6 straps back at 5.4 um; inputs' hold timed 8 ps early in the layout; 1018 hold buffers; recorded; SIGNOFF PASS
+leiria_ec_08,2026-12-23,leiria_ec,signoff,7.7,0.0,5.9,36,0,4055.3,cb88242,clean clone; hold aim 8 ps and repair on extracted routes; 1995 hold buffers; drop 2.07%; flat +16.3/+1.8 ps; idle 14.59%; recorded; SIGNOFF PASS
+tile_engine_eco_00,2026-12-23,tile_engine,eco,27.6,0.0,1.8,,0,2283.3,5dda410,disable_cdf_update on the frozen engine of tile_engine_05 with 5 spares and no new cell; equivalence proved; recorded; SIGNOFF PASS
