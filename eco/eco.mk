@@ -4,21 +4,25 @@ ECO_BUILD := $(BUILD)/eco
 ECO_TREE = $(ECO_BUILD)/tree
 ECO_PATCHES := eco/disable_cdf_update_rtl.patch eco/disable_cdf_update_tests.patch
 ECO_CONFIGS := tile_engine_eco leiria_ec_eco
+ECO_LIMITS := $(wildcard signoff/*.limits.toml)
 
 .PHONY: help-eco
 help-eco:
 	@echo "Targets of the late ECOs:"
 	@echo "  eco-tree        the tracked files of HEAD with the ECO patches applied ($(ECO_TREE))"
 	@echo "  eco-function    lock, design and bench of both ECO sign-off configurations, in the ECO tree"
-	@echo "  test-eco-tree   the ECO tree from a patch that does not apply, which must fail"
+	@echo "  test-eco-tree   the ECO tree from a patch that does not apply, and from one that changes"
+	@echo "                  a limits file, each of which must fail"
 
 # Content of HEAD and of the patches
 $(eval $(call text_stamp,$(ECO_BUILD)/stamps/head,$(shell git rev-parse HEAD^{tree} 2>/dev/null)))
-$(eval $(call stage_stamp,$(ECO_BUILD)/stamps/tree,$(ECO_PATCHES) $(ECO_BUILD)/stamps/head))
+$(eval $(call stage_stamp,$(ECO_BUILD)/stamps/tree,$(ECO_PATCHES) $(ECO_LIMITS) $(ECO_BUILD)/stamps/head))
 
 # Patched copy of the repository
 # The patches apply without fuzz, so that a patch made on an older main fails
-# here instead of landing a few lines away from its place.
+# here instead of landing a few lines away from its place. The sign-off's lock check
+# finds no lock beside the tree and reports itself not applicable there, so the tree
+# fails instead when a limits file differs from the repository's.
 $(ECO_BUILD)/tree.done: $(ECO_BUILD)/stamps/tree
 	rm -f $@
 	rm -rf $(ECO_TREE) $(ECO_TREE).new
@@ -27,6 +31,9 @@ $(ECO_BUILD)/tree.done: $(ECO_BUILD)/stamps/tree
 	for patch in $(ECO_PATCHES); do \
 		echo "applying $$patch"; \
 		patch -p1 --quiet --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_TREE).new < $$patch || exit 1; \
+	done
+	for limits in $(ECO_LIMITS); do \
+		cmp $$limits $(ECO_TREE).new/$$limits || { echo "eco-tree: $$limits differs from the repository's"; exit 1; }; \
 	done
 	mv $(ECO_TREE).new $(ECO_TREE)
 	touch $@
@@ -56,3 +63,17 @@ test-eco-tree:
 	fi
 	test ! -e $(ECO_BUILD)/bad/tree.done
 	echo "test-eco-tree: the bad patch failed the tree, as it must"
+
+	# Change one limit in a patch of its own
+	rm -rf $(ECO_BUILD)/limits
+	mkdir -p $(ECO_BUILD)/limits/a/signoff $(ECO_BUILD)/limits/b/signoff
+	cp signoff/tile_engine.limits.toml $(ECO_BUILD)/limits/a/signoff/
+	sed '0,/= *[0-9]/s/= *\([0-9]\)/= 9\1/' signoff/tile_engine.limits.toml > $(ECO_BUILD)/limits/b/signoff/tile_engine.limits.toml
+	! cmp -s $(ECO_BUILD)/limits/a/signoff/tile_engine.limits.toml $(ECO_BUILD)/limits/b/signoff/tile_engine.limits.toml
+	cd $(ECO_BUILD)/limits && diff -u a/signoff/tile_engine.limits.toml b/signoff/tile_engine.limits.toml > limits.patch || test $$? -eq 1
+	if $(MAKE) --no-print-directory eco-tree ECO_BUILD=$(ECO_BUILD)/limits \
+		ECO_PATCHES="$(ECO_PATCHES) $(ECO_BUILD)/limits/limits.patch"; then \
+		echo "test-eco-tree: the tree was built with a changed limits file"; exit 1; \
+	fi
+	test ! -e $(ECO_BUILD)/limits/tree.done
+	echo "test-eco-tree: the changed limits file failed the tree, as it must"
