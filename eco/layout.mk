@@ -163,6 +163,27 @@ $(TOP_ECO_BUILD)/layout.done: $(TOP_ECO_STAMPS)/layout $(ENGINE_ECO_BUILD)/layou
 .PHONY: eco-top-layout
 eco-top-layout: $(TOP_ECO_BUILD)/layout.done
 
+# The top's ECO script on a frozen top whose FRAME_CONFIG hold term is an OR2, which must stop
+# at the check of that term
+TOP_ECO_MUTANT := $(TOP_ECO_BUILD)/mutant
+
+.PHONY: test-eco-top-script
+test-eco-top-script: export LEIRIA_ENGINE_VIEWS = $(abspath $(ENGINE_ECO_VIEWS))
+test-eco-top-script: $(TOP_ECO_FROZEN_FILES) $(TOP_ECO_ENGINE_VIEWS)
+	rm -rf $(TOP_ECO_MUTANT)
+	mkdir -p $(TOP_ECO_MUTANT)/results
+	$(call flow_stage,$(TOP_CONFIG),$(TOP_ECO_MUTANT),run RUN_SCRIPT=$(abspath flow/eco/$(TOP)_eco_mutant.tcl) \
+		RUN_LOG_NAME_STEM=mutant ECO_FROZEN_DB=$(abspath $(TOP_ECO_FROZEN))/6_final.odb \
+		ECO_MUTANT_DB=$(abspath $(TOP_ECO_MUTANT))/mutant.odb)
+	if $(call flow_stage,$(TOP_CONFIG),$(TOP_ECO_MUTANT),run RUN_SCRIPT=$(abspath $(TOP_ECO_SCRIPT)) \
+		RUN_LOG_NAME_STEM=eco ECO_FROZEN_DB=$(abspath $(TOP_ECO_MUTANT))/mutant.odb \
+		ECO_FROZEN_SDC=$(abspath $(TOP_ECO_FROZEN))/6_final.sdc ECO_FROZEN_SPEF=$(abspath $(TOP_ECO_FROZEN))/6_final.spef \
+		ECO_OUTPUT=$(abspath $(TOP_ECO_MUTANT))/eco) > $(TOP_ECO_MUTANT)/eco.log 2>&1; then \
+		echo "test-eco-top-script: the ECO ran on a top whose hold term is an OR2"; exit 1; \
+	fi
+	grep 'FLW-0962.*hold term of FRAME_CONFIG' $(TOP_ECO_MUTANT)/eco.log
+	echo "test-eco-top-script: the changed hold term stopped the ECO, as it must"
+
 # Routed timing of the top ECO in each mode, each corner from the ECO's parasitics
 $(TOP_ECO_BUILD)/timing_eco_%.rpt: export LEIRIA_ENGINE_VIEWS = $(abspath $(ENGINE_ECO_VIEWS))
 $(TOP_ECO_BUILD)/timing_eco_%.rpt: $(TOP_ECO_BUILD)/layout.done flow/common/report_final.tcl sdc/$(TOP)_%.sdc

@@ -148,8 +148,9 @@ proc fanin_registers {net depth} {
 }
 
 # Find the core reset
-# FRAME_CONFIG's fields hold through an AND2 of the core reset and the decode, and load
-# through a NOR2 of the active-high reset and the same decode.
+# FRAME_CONFIG's fields hold and load through an AND2 and a NOR2 that share the write decode,
+# in either polarity. The AND2's other input is the core reset (low active), the NOR2's the
+# active-high reset, so the hold term is one gate and the load term the other.
 set config_bank [register {^u_registers\.init_bank\$}]
 set bank_gate [driver [pin_net $config_bank D]]
 expect $bank_gate AO32* "The load of u_registers.init_bank"
@@ -160,15 +161,23 @@ set config_hold [pin_net $bank_gate A1]
 set config_load [pin_net $bank_gate B2]
 set hold_gate [logic_driver $config_hold]
 set load_gate [logic_driver $config_load]
-expect $hold_gate AND2* "The hold term of FRAME_CONFIG"
-expect $load_gate NOR2* "The load term of FRAME_CONFIG"
+if {[string match AND2* [[$hold_gate getMaster] getName]]} {
+    expect $load_gate NOR2* "The load term of FRAME_CONFIG, with an AND2 hold term,"
+    set and_gate $hold_gate
+    set nor_gate $load_gate
+} else {
+    expect $hold_gate NOR2* "The hold term of FRAME_CONFIG"
+    expect $load_gate AND2* "The load term of FRAME_CONFIG, with a NOR2 hold term,"
+    set and_gate $load_gate
+    set nor_gate $hold_gate
+}
 set decode ""
-foreach hold_pin {A B} {
-    foreach load_pin {A B} {
-        if {[pin_net $hold_gate $hold_pin] eq [pin_net $load_gate $load_pin]} {
-            set decode [pin_net $hold_gate $hold_pin]
-            set reset_n [pin_net $hold_gate [expr {$hold_pin eq "A" ? "B" : "A"}]]
-            set reset [pin_net $load_gate [expr {$load_pin eq "A" ? "B" : "A"}]]
+foreach and_pin {A B} {
+    foreach nor_pin {A B} {
+        if {[pin_net $and_gate $and_pin] eq [pin_net $nor_gate $nor_pin]} {
+            set decode [pin_net $and_gate $and_pin]
+            set reset_n [pin_net $and_gate [expr {$and_pin eq "A" ? "B" : "A"}]]
+            set reset [pin_net $nor_gate [expr {$nor_pin eq "A" ? "B" : "A"}]]
         }
     }
 }
@@ -190,31 +199,67 @@ foreach iterm [$reset_gate getITerms] {
 if {!$from_stage || $reset_inverted} {
     utl::error FLW 966 "[$reset getName] is not the active-high core reset"
 }
-note "core reset [$reset getName] from $reset_cell, FRAME_CONFIG hold [$config_hold getName], load [$config_load getName]"
+note "core reset [$reset getName] from $reset_cell, FRAME_CONFIG hold [$config_hold getName] ([[$hold_gate getMaster] getName]), load [$config_load getName] ([[$load_gate getMaster] getName])"
 
 # Find the read-back of FRAME_CONFIG
-# Bit 28 loads through an OA222 of INIT_BANK, the window data and the held bit, each with its
-# select, and bit 29 through an OAI22 of the window data and the held bit alone.
+# Each response bit loads through an OR-AND gate (OA222, OA332 or the like, inverted) of
+# register terms, each term a read value ORed with its select (low active). Bit 28 has the
+# terms of INIT_BANK, the window data and the held bit, and bit 29 those of the window data and
+# the held bit alone. A term's pins share a letter and may repeat one net.
+proc or_terms {gate} {
+    set terms [dict create]
+    foreach iterm [$gate getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            set pin [[$iterm getMTerm] getName]
+            set net [$iterm getNet]
+            set letter [string index $pin 0]
+            if {![dict exists $terms $letter] || [lsearch -exact [dict get $terms $letter] $net] < 0} {
+                dict lappend terms $letter $net
+            }
+        }
+    }
+    return [dict values $terms]
+}
+
+# Find the select of the term that reads a register
+proc read_select {gate register what} {
+    set wanted [list [plain [$register getName]] QN 0]
+    foreach term [or_terms $gate] {
+        if {[llength $term] != 2} {
+            continue
+        }
+        lassign $term first second
+        if {[source_of $first] eq $wanted} {
+            return $second
+        }
+        if {[source_of $second] eq $wanted} {
+            return $first
+        }
+    }
+    utl::error FLW 980 "$what: [$gate getName] has no term of [plain [$register getName]] and a select"
+}
 set response_28 [register {^u_registers\.response_data\[28\]\$}]
 set response_29 [register {^u_registers\.response_data\[29\]\$}]
+set window_28 [register {^u_store\.window_rdata\[28\]\$}]
+set window_29 [register {^u_store\.window_rdata\[29\]\$}]
 set inverter [driver [pin_net $response_28 D]]
 expect $inverter INV* "The load of response_data[28]"
 set read_gate_28 [driver [pin_net $inverter A]]
-expect $read_gate_28 OA222* "The read-back of response_data[28]"
-expect_register [pin_net $read_gate_28 A1] $config_bank 0 "The INIT_BANK read-back"
-expect_register [pin_net $read_gate_28 B1] [register {^u_store\.window_rdata\[28\]\$}] 0 "The window read-back of bit 28"
-expect_register [pin_net $read_gate_28 C1] $response_28 0 "The held bit 28"
-set config_read_n [pin_net $read_gate_28 A2]
+expect $read_gate_28 OA* "The read-back of response_data[28]"
+if {[llength [or_terms $read_gate_28]] != 3} {
+    utl::error FLW 967 "The read-back of response_data[28] has [llength [or_terms $read_gate_28]] terms, not 3"
+}
+set config_read_n [read_select $read_gate_28 $config_bank "The INIT_BANK read-back"]
+set window_select [read_select $read_gate_28 $window_28 "The window read-back of bit 28"]
+set held_select [read_select $read_gate_28 $response_28 "The held bit 28"]
 set old_read_29 [pin_net $response_29 D]
 set read_gate_29 [driver $old_read_29]
 expect $read_gate_29 OAI22* "The read-back of response_data[29]"
-expect_register [pin_net $read_gate_29 A2] $response_29 0 "The held bit 29"
-expect_register [pin_net $read_gate_29 B2] [register {^u_store\.window_rdata\[29\]\$}] 0 "The window read-back of bit 29"
-if {[source_of [pin_net $read_gate_29 A1]] ne [source_of [pin_net $read_gate_28 C2]]
-    || [source_of [pin_net $read_gate_29 B1]] ne [source_of [pin_net $read_gate_28 B2]]} {
+if {[source_of [read_select $read_gate_29 $response_29 "The held bit 29"]] ne [source_of $held_select]
+    || [source_of [read_select $read_gate_29 $window_29 "The window read-back of bit 29"]] ne [source_of $window_select]} {
     utl::error FLW 967 "Bits 28 and 29 of response_data have unlike selects"
 }
-note "FRAME_CONFIG read select (low) [$config_read_n getName], bit 29 read-back [$read_gate_29 getName]"
+note "FRAME_CONFIG read select (low) [$config_read_n getName], bit 28 read-back [$read_gate_28 getName] ([[$read_gate_28 getMaster] getName]), bit 29 read-back [$read_gate_29 getName]"
 
 # Find the frame's copy of INIT_BANK in the distributor
 # It loads the register at frame_start through an AO32 with the core reset, and holds
