@@ -317,7 +317,9 @@ views: $(ENGINE_BUILD)/views/$(ENGINE).lef $(foreach corner,$(ENGINE_VIEW_CORNER
 SIGNOFF_JOBS ?= 8
 # SIGNOFF_RECORD=1 writes the run's figures to runs/signoff.csv
 SIGNOFF_RECORD ?=
-SIGNOFF_RECORD_ARG = $(if $(SIGNOFF_RECORD),--record)
+# SIGNOFF_RELEASE=1 judges the release bars, under which nothing may be open
+SIGNOFF_RELEASE ?=
+SIGNOFF_RECORD_ARG = $(if $(SIGNOFF_RECORD),--record) $(if $(SIGNOFF_RELEASE),--release)
 
 .PHONY: engine-signoff
 engine-signoff: $(ENGINE_BUILD)/gds.done
