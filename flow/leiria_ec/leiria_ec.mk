@@ -233,6 +233,17 @@ $(TOP_BUILD)/timing_final_%.rpt: $(TOP_BUILD)/final.done flow/common/report_fina
 top-final-timing: $(foreach mode,$(TOP_MODES),$(TOP_BUILD)/timing_final_$(mode).rpt)
 
 # Whole sign-off of the routed top
+# Reset paths and the worst register and input paths of the routed top, slow corner
+$(TOP_BUILD)/reset_paths.rpt: export LEIRIA_ENGINE_VIEWS = $(abspath $(TOP_ENGINE_VIEWS))
+$(TOP_BUILD)/reset_paths.rpt: $(TOP_BUILD)/final.done $(TOP_FLOW)/reset_paths.tcl $(TOP_SDC)
+	$(call flow_stage,$(TOP_CONFIG),$(TOP_WORK),run RUN_SCRIPT=$(abspath $(TOP_FLOW)/reset_paths.tcl) \
+		RUN_LOG_NAME_STEM=reset_paths FINAL_DATABASE=6_final.odb FINAL_SPEF=6_final.spef \
+		FINAL_SDC=$(abspath $(TOP_SDC)) PATHS_REPORT=$(abspath $@).new)
+	mv $@.new $@
+
+.PHONY: top-reset-paths
+top-reset-paths: $(TOP_BUILD)/reset_paths.rpt
+
 # Sign-off reads the engine's views at every corner, the typical one too, which
 # the layout flow does not need.
 .PHONY: top-signoff
