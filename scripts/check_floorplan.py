@@ -13,7 +13,7 @@ MACRO_MASTER = "fakeram_256x128"
 MACRO_ORIENTATIONS = ["MY", "R0", "MY", "R0"]
 DEF_ORIENTATIONS = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_")
-PASS_THROUGH = re.compile(r"^(BUF|HB\d)\w*_ASAP7|^INV\w*_ASAP7")
+PASS_THROUGH = re.compile(r"^(BUF|HB\d)\w*_ASAP7|^(CK)?INV\w*_ASAP7")
 
 failures = []
 

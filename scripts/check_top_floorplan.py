@@ -22,7 +22,7 @@ STORE_MASTER = "fakeram7_256x256"
 STAGING_MASTER = "fakeram_256x64"
 CORE_CHAINS = [16, 17, 18]
 FABRIC_CHAIN = 19
-PASS_THROUGH = re.compile(r"^(BUF|HB|INV)")
+PASS_THROUGH = re.compile(r"^(BUF|HB|INV|CKINV)")
 PIN_EDGES = [
     ("sym_*", "west"),
     ("m_axis_*", "east"),
@@ -94,6 +94,7 @@ def main():
     parser.add_argument("--lef", required=True, help="abstract LEF of the engine")
     parser.add_argument("--platform", required=True, help="platform folder, for the SRAM LEFs")
     parser.add_argument("--config", required=True, help="layout settings of the top (config.mk)")
+    parser.add_argument("--routed", action="store_true", help="the DEF is routed, after the clock tree")
     arguments = parser.parse_args()
 
     # Read the inputs
@@ -278,10 +279,15 @@ def main():
     # Check the clock root
     # Walk back from each engine's clock pin through buffers and inverters to its clock gate.
     print("clock root")
+    if arguments.routed:
+        print("  not judged: the tree stage moves the engines' clock gates toward the engines, so the rule holds for the placement only")
+        engines_to_judge = []
+    else:
+        engines_to_judge = engines
     axis = (channel_left + channel_right) / 2
     centre = (strip_bottom + strip_top) / 2
     net_of = {connection: net for net, connections in design["nets"].items() for connection in connections}
-    for name in engines:
+    for name in engines_to_judge:
         gate = None
         net = net_of.get((name, "clk"))
         for _ in range(20):
@@ -293,7 +299,7 @@ def main():
             if pin == "GCLK" and master.startswith("ICG"):
                 gate = owner
                 break
-            if not re.match(r"(BUF|INV|HB)", master):
+            if not PASS_THROUGH.match(master):
                 break
             net = net_of.get((owner, "A"))
         if gate is None:
@@ -321,7 +327,7 @@ def check_chains(design, components, net_of):
 
     def clock_port(flop):
         net = net_of.get((flop, "CLK"))
-        for _ in range(12):
+        for _ in range(64):
             ports = [pin for owner, pin in nets.get(net, []) if owner == "PIN"]
             if ports:
                 return ports[0]
