@@ -235,3 +235,24 @@ eco-top-signoff: $(ECO_BUILD)/tree.done $(TOP_ECO_BUILD)/layout.done $(ENGINE_EC
 	cd $(ECO_TREE) && signoff run signoff/leiria_ec_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD_ARG) \
 		--out $(abspath $(BUILD))/signoff/leiria_ec_eco
 	$(if $(SIGNOFF_RECORD),cp $(ECO_TREE)/runs/signoff.csv runs/signoff.csv)
+
+# Own targets on the ECO layouts
+# The threshold-voltage share, idle power and flat timing read the files of the ECO sign-off runs,
+# and the floorplan checks read the ECO DEFs.
+ECO_TARGETS_BUILD := $(BUILD)/targets_eco
+ECO_TARGET_STEPS := slvt-share idle-power flat-timing
+
+.PHONY: eco-targets eco-check-floorplan eco-top-check-floorplan
+eco-targets: eco-check-floorplan eco-top-check-floorplan
+	$(MAKE) --no-print-directory $(ECO_TARGET_STEPS) TARGETS_BUILD=$(ECO_TARGETS_BUILD) \
+		TARGETS_ENGINE_SIGNOFF=$(BUILD)/signoff/$(ENGINE)_eco TARGETS_TOP_SIGNOFF=$(BUILD)/signoff/$(TOP)_eco \
+		TARGETS_ENGINE_STAGE=signoff TARGETS_TOP_STAGE=signoff
+
+eco-check-floorplan: $(ENGINE_ECO_BUILD)/layout.done $(ENGINE_BUILD)/$(ENGINE)_floorplan.def
+	python3 scripts/check_floorplan.py --def $(ENGINE_ECO_OUTPUT).def \
+		--floorplan-def $(ENGINE_BUILD)/$(ENGINE)_floorplan.def --config $(ENGINE_CONFIG) \
+		$(foreach lef,$(ENGINE_LEFS),--lef $(lef))
+
+eco-top-check-floorplan: $(TOP_ECO_BUILD)/layout.done $(ENGINE_ECO_VIEWS)/$(ENGINE).lef
+	python3 scripts/check_top_floorplan.py --def $(TOP_ECO_OUTPUT).def --lef $(ENGINE_ECO_VIEWS)/$(ENGINE).lef \
+		--platform $(PLATFORM_DIR) --config $(TOP_CONFIG) --routed
