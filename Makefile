@@ -82,7 +82,7 @@ help:
 	@echo "  final            final database, DEF, netlist and parasitics"
 	@echo "  gds              GDS of the final database"
 	@echo "  final-timing     setup and hold of the routed engine in each mode and corner"
-	@echo "  views            abstract LEF and Liberty of each corner for the top, from the routed engine"
+	@echo "  engine-views     abstract LEF and Liberty of each corner for the top, from the routed engine"
 	@echo "  engine-signoff   whole sign-off of the routed engine"
 	@echo "  ci               ci-flow, equiv, early, check-floorplan and its test"
 	@echo "  clean-engine     remove the engine's build folder"
@@ -310,8 +310,8 @@ $(ENGINE_BUILD)/views/$(ENGINE)_%.lib: $(ENGINE_BUILD)/final.done flow/common/wr
 		RUN_LOG_NAME_STEM=write_lib_$* VIEW_DATABASE=6_final.odb VIEW_SPEF=6_final.spef VIEW_CORNER=$* \
 		VIEW_SDC=$(abspath $(ENGINE_BUILD)/views/$(ENGINE)_abstract.sdc) VIEW_LIB=$(abspath $@))
 
-.PHONY: views
-views: $(ENGINE_BUILD)/views/$(ENGINE).lef $(foreach corner,$(ENGINE_VIEW_CORNERS),$(ENGINE_BUILD)/views/$(ENGINE)_$(corner).lib)
+.PHONY: engine-views
+engine-views: $(ENGINE_BUILD)/views/$(ENGINE).lef $(foreach corner,$(ENGINE_VIEW_CORNERS),$(ENGINE_BUILD)/views/$(ENGINE)_$(corner).lib)
 
 # Whole sign-off of the routed engine
 SIGNOFF_JOBS ?= 8
@@ -340,3 +340,4 @@ include ci.mk
 include tools/targets.mk
 include eco/eco.mk
 include eco/layout.mk
+include eco/handoff.mk

@@ -12,7 +12,9 @@ if {$corner eq "none"} {
 
 # Read the one corner of this view
 set libraries [dict get {slow WC_NLDM_LIB_FILES typical TC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES} $corner]
-foreach library [concat $::env($libraries) $::env(ADDITIONAL_LIBS)] {
+# A top names its macros' views of this corner in VIEW_MACRO_LIBS.
+set macro_libraries [expr {[env_var_exists_and_non_empty VIEW_MACRO_LIBS] ? $::env(VIEW_MACRO_LIBS) : $::env(ADDITIONAL_LIBS)}]
+foreach library [concat $::env($libraries) $macro_libraries] {
     read_liberty $library
 }
 read_db $::env(RESULTS_DIR)/$::env(VIEW_DATABASE)
@@ -24,6 +26,12 @@ read_spef $::env(RESULTS_DIR)/$::env(VIEW_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
+
+# Write the constraints as read, with every helper resolved, for a hand-off
+if {[env_var_exists_and_non_empty VIEW_SDC_OUT]} {
+    write_sdc -no_timestamp $::env(VIEW_SDC_OUT)
+    exit
+}
 
 # Write the timing model
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) $::env(VIEW_LIB)
