@@ -48,14 +48,19 @@ CI_STEPS ?= model-test cases-check docs-check signoff-function eco-function test
 ci-all:
 	scripts/ci_steps.sh $(CI_STEPS)
 
-# Whole sign-off of both levels from the sources, then the project's own checks
-# The engine runs first, because the top's levels check reads its report.
+# Whole sign-off of both levels and their ECOs from the sources, then the project's own checks
+# The engine runs first, because the top's levels check reads its report, and each ECO after
+# the level that it starts from. SIGNOFF_RELEASE=1 judges the release bars.
+SIGNOFF_OWN_CHECKS ?= check-floorplan top-check-floorplan slvt-share idle-power flat-timing \
+	reset-sim reset-sim-netlist scan-sim eco-engine-equiv eco-top-equiv eco-targets views
+
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory engine-signoff
 	$(MAKE) --no-print-directory top-signoff
-	scripts/ci_steps.sh check-floorplan top-check-floorplan slvt-share idle-power flat-timing \
-		reset-sim reset-sim-netlist scan-sim
+	$(MAKE) --no-print-directory eco-engine-signoff
+	$(MAKE) --no-print-directory eco-top-signoff
+	scripts/ci_steps.sh $(SIGNOFF_OWN_CHECKS)
 
 # Picture of the routed top
 .PHONY: picture

@@ -221,20 +221,20 @@ eco-top-equiv: $(TOP_ECO_BUILD)/equiv.done
 
 
 # Whole sign-off of the engine's ECO layout, run from the tree
-# A recorded run writes its figures to the tree's runs/signoff.csv, which is
-# copied back to the repository's.
+# A recorded run writes its figures to the tree's runs/signoff.csv, and those of
+# the ECO design are copied into the repository's.
 .PHONY: eco-engine-signoff
 eco-engine-signoff: $(ECO_BUILD)/tree.done $(ENGINE_ECO_BUILD)/layout.done
 	cd $(ECO_TREE) && signoff run signoff/tile_engine_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD_ARG) \
 		--out $(abspath $(BUILD))/signoff/tile_engine_eco
-	$(if $(SIGNOFF_RECORD),cp $(ECO_TREE)/runs/signoff.csv runs/signoff.csv)
+	$(if $(SIGNOFF_RECORD),python3 scripts/merge_records.py $(ECO_TREE)/runs/signoff.csv runs/signoff.csv $(ENGINE)_eco)
 
 # Whole sign-off of the top's ECO layout, run from the tree, after the ECO engine's
 .PHONY: eco-top-signoff
 eco-top-signoff: $(ECO_BUILD)/tree.done $(TOP_ECO_BUILD)/layout.done $(ENGINE_ECO_VIEW_FILES)
 	cd $(ECO_TREE) && signoff run signoff/leiria_ec_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD_ARG) \
 		--out $(abspath $(BUILD))/signoff/leiria_ec_eco
-	$(if $(SIGNOFF_RECORD),cp $(ECO_TREE)/runs/signoff.csv runs/signoff.csv)
+	$(if $(SIGNOFF_RECORD),python3 scripts/merge_records.py $(ECO_TREE)/runs/signoff.csv runs/signoff.csv $(TOP)_eco)
 
 # Own targets on the ECO layouts
 # The threshold-voltage share, idle power and flat timing read the files of the ECO sign-off runs,
