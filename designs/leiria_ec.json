@@ -75,7 +75,8 @@
       "+test=reset_clk",
       "+test=reset_ahb",
       "+test=reset_both",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=flush"
     ]
   },
   "spec": "doc/spec.rst",

@@ -54,7 +54,8 @@ The benches of the ECO tree keep every run and case of the main branch.
 The ECO adds the engine cases ``no_update`` and ``update_turns`` and the
 block case ``no_update``, which the stalls run of each bench also plays
 with random stalls. The sign-off command takes at most twelve runs a
-bench, so the ECO engine runs ``same_row`` and ``reload`` together:
+bench, so the ECO engine runs ``same_row`` and ``reload`` together, and the
+ECO block runs ``update_reuse`` and ``flush`` together:
 
 ======== ===================================== ====================================
 bench    ECO run                               contents
@@ -67,6 +68,8 @@ block    ``+test=no_update_frames``            FRAME_CONFIG[29] read back, frame
                                                register changes, reset of the flag
 block    ``+test=stalls +seed=5``              the ``frames``, ``update_reuse`` and
                                                ``no_update`` cases
+block    ``+test=update_reuse,flush``          the main branch's two runs, one
+                                               after the other
 ======== ===================================== ====================================
 
 Sign-off of the ECO

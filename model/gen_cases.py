@@ -891,12 +891,15 @@ class BlockCase:
         self.frame_words = []
         self.init_bank = 0
 
-    def frame(self, tile_count, update_tile, sizes, dense=()):
-        """A frame; tiles whose number is in dense take WordSource.dense words."""
+    def frame(self, tile_count, update_tile, sizes, dense=(), make_words=None):
+        """A frame; tiles whose number is in dense take WordSource.dense words, the others make_words'."""
         config = block.FrameConfig(tile_count, update_tile, self.init_bank)
         initial = list(self.model.store[config.init_bank])
         source = WordSource(self.rng, initial)
-        tile_words = [end_tile((source.dense if number in dense else source.mixed)(sizes[number % len(sizes)]))
+        if make_words is None:
+            make_words = WordSource.mixed
+        tile_words = [end_tile(WordSource.dense(source, sizes[number % len(sizes)]) if number in dense
+                               else make_words(source, sizes[number % len(sizes)]))
                       for number in range(tile_count)]
 
         beats_before = [len(beats) for beats in self.model.beats]
@@ -990,6 +993,97 @@ def case_block_backpressure():
     return case
 
 
+# Tiles that end in a part staging word
+
+def packer_beats(entries):
+    """Byte counts of the engine's bs_ beats for the coder entries of one tile.
+
+    The packer sends each held byte with the run of 0xFF (or carried 0x00)
+    bytes after it as one job, in beats of four bytes and a last beat of
+    the rest, so most beats inside a tile are short.
+    """
+    jobs = []
+    held = False
+    run = 0
+    for entry in entries:
+        carry = entry >> 8
+        ones = entry & 0xFF == 0xFF
+        if carry or not ones:
+            if held or run:
+                jobs.append(int(held) + run)
+            held = not (carry and ones)
+            run = int(carry and ones)
+        else:
+            run += 1
+    jobs.append(int(held) + run)
+
+    beats = []
+    for size in jobs:
+        while size > 4:
+            beats.append(4)
+            size -= 4
+        beats.append(size)
+    return beats
+
+
+def staging_ending(entries):
+    """(bytes in the staging word before the tile's last beat, bytes of that beat)."""
+    beats = packer_beats(entries)
+    return (sum(beats) - beats[-1]) % 8, beats[-1]
+
+
+def part_word_words(rng, rows, prefix, ending, limit=50):
+    """Mixed words, then raw 1 bits until the tile's staging ending is the given one.
+
+    A raw 1 keeps the top of the coding interval, so once the prefix is
+    spent the coder emits only 0xFF bytes. The flush then also ends in 0xFF
+    at about one point in sixteen, which makes the packer's last job, and
+    so its last beat, longer than one byte.
+    """
+    source = WordSource(rng, rows)
+    for _ in range(limit):
+        engine = Engine(rows)
+        coder = RangeCoder()
+        words = source.mixed(prefix)
+        for word in words:
+            engine.code_symbol(coder, Symbol(word))
+        for _ in range(160):
+            word = source.raw(1)
+            engine.code_symbol(coder, Symbol(word))
+            words.append(word)
+            tail = RangeCoder()
+            tail.low, tail.rng, tail.cnt = coder.low, coder.rng, coder.cnt
+            if staging_ending(coder.precarry + tail.done()) == ending:
+                return words
+    raise SystemExit("FAIL part_word_words: no tile ends with %d and %d bytes after %d prefixes" % (ending + (limit,)))
+
+
+def case_block_flush():
+    """Every tile's last beat overruns its staging word, by one to three bytes.
+
+    The staging buffer writes the bytes over as a part word in the cycle
+    after the last beat. The tiles take each fill of 5 to 7 bytes with each
+    last beat of 2 to 4 bytes that overruns it.
+    """
+    case = BlockCase("flush", 207)
+    endings = [(7, 2), (6, 3), (7, 3), (5, 4), (6, 4), (7, 4), (7, 2), (6, 3)]
+    pending = list(endings)
+
+    def part_word_tile(source, count):
+        ending = pending.pop(0)
+        words = part_word_words(source.rng, source.rows, count, ending)
+        result = Engine(source.rows).run_tile(end_tile(words))
+        if staging_ending(result.precarry) != ending:
+            raise SystemExit("FAIL block/flush: tile ends with %d and %d bytes, not %d and %d"
+                             % (staging_ending(result.precarry) + ending))
+        return words
+
+    case.frame(len(endings), len(endings), [40, 70, 25, 90], make_words=part_word_tile)
+    print("block/flush: bytes over a staging word after each tile's last beat %s"
+          % [fill + last - 8 for fill, last in endings])
+    return case
+
+
 def main():
     global CASES
 
@@ -1008,7 +1102,7 @@ def main():
 
     print("generating block cases")
     for make in (case_block_frames, case_block_update_reuse, case_block_back_to_back,
-                 case_block_workload, case_block_backpressure):
+                 case_block_workload, case_block_backpressure, case_block_flush):
         make().write()
     print("all cases decoded and checked")
 
