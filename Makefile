@@ -340,4 +340,5 @@ include ci.mk
 include tools/targets.mk
 include eco/eco.mk
 include eco/layout.mk
+include tools/equiv_top.mk
 include eco/handoff.mk

@@ -52,7 +52,7 @@ ci-all:
 # The engine runs first, because the top's levels check reads its report, and each ECO after
 # the level that it starts from. SIGNOFF_RELEASE=1 judges the release bars.
 SIGNOFF_OWN_CHECKS ?= check-floorplan top-check-floorplan slvt-share idle-power flat-timing \
-	reset-sim reset-sim-netlist scan-sim eco-engine-equiv eco-top-equiv eco-targets views
+	reset-sim reset-sim-netlist scan-sim top-equiv test-top-equiv eco-engine-equiv eco-top-equiv eco-targets views
 
 .PHONY: signoff
 signoff:

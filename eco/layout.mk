@@ -197,12 +197,8 @@ eco-top-timing: $(foreach mode,$(TOP_MODES),$(TOP_ECO_BUILD)/timing_eco_$(mode).
 
 # Equivalence of the top ECO netlist and the patched RTL
 # The engines are black boxes at their pins, read from the ECO engine's slow view, as are the
-# SRAMs. The scan outputs leave both designs, because chains 16 to 19 exist only in the layout.
-# Both resets are named, so that the proof starts both designs from reset. Registers without a
-# reset, such as the FIFO entries, may take any value after it, and the synthesized clock gates
-# may stand for the register enables of the RTL. The check still ends without an answer (exit 2)
-# within its hour, finding no relation between the registers.
-TOP_ECO_EQUIV_SETTINGS := unset_registers:chosen_after_reset clock_gates:as_enables
+# SRAMs, and the settings are those of the frozen top's proof. The frozen synthesis stages
+# describe the unpatched RTL, so the proof takes no hints.
 TOP_ECO_SOURCES := $(addprefix $(ENGINE_ECO_RTL)/,$(filter-out rtl/engine/%,$(TOP_SOURCES)))
 TOP_ECO_LIBS := $(KIT_SLOW_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
 	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(abspath $(ENGINE_ECO_VIEWS))/$(ENGINE)_slow.lib
@@ -213,7 +209,7 @@ $(TOP_ECO_BUILD)/sources.f: $(ENGINE_ECO_RTL)/patched.done
 
 $(TOP_ECO_BUILD)/equiv.done: $(TOP_ECO_BUILD)/layout.done $(TOP_ECO_BUILD)/sources.f
 	rm -f $@
-	$(call equivalence,$(TOP),$(TOP_ECO_BUILD)/sources.f,$(TOP_ECO_OUTPUT).v,$(BUILD_REAL)/eco/$(TOP)/equiv,$(TOP_ECO_LIBS),$(TOP_ECO_FROZEN_SYNTH)/stages,scan_en:0,scan_out,clk hclk,rst_n:0 hresetn:0,$(TOP_ECO_EQUIV_SETTINGS))
+	$(call top_equivalence,$(TOP_ECO_BUILD)/sources.f,$(TOP_ECO_OUTPUT).v,$(BUILD_REAL)/eco/$(TOP)/equiv,$(TOP_ECO_LIBS),)
 	touch $@
 
 .PHONY: eco-top-equiv
