@@ -478,6 +478,19 @@ note_slack "routed"
 # The frame's copy crosses the strip to all four channels. Nets that the ECO did not touch
 # keep the wires that the flow judged.
 set changed_names [lmap net $changed {$net getName}]
+
+# Judge the nets into the engines' bit 21 as changed too
+# The frozen engine leaves sym_data[21] open, and the ECO engine loads it with a spare buffer
+# far from the pin, so each net gains about 19 fF with no wire of its own changed.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "tile_engine"} {
+        set pin_net [[$inst findITerm {sym_data[21]}] getNet]
+        lappend changed_names [$pin_net getName]
+        note "engine pin [$inst getName]/sym_data\[21\] on [$pin_net getName]"
+    }
+}
+
+# Report the slow nets among them
 proc slow_changed_nets {} {
     set slow [dict create]
     dict for {net pin} [slow_nets $::env(ROUTED_SLEW_AIM)] {
