@@ -198,7 +198,7 @@ eco-top-timing: $(foreach mode,$(TOP_MODES),$(TOP_ECO_BUILD)/timing_eco_$(mode).
 # Equivalence of the top ECO netlist and the patched RTL
 # The engines are black boxes at their pins, read from the ECO engine's slow view, as are the
 # SRAMs, and the settings are those of the frozen top's proof. The frozen synthesis stages
-# describe the unpatched RTL, so the proof takes no hints.
+# describe the unpatched RTL, so the proof starts without them.
 TOP_ECO_SOURCES := $(addprefix $(ENGINE_ECO_RTL)/,$(filter-out rtl/engine/%,$(TOP_SOURCES)))
 TOP_ECO_LIBS := $(KIT_SLOW_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
 	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(abspath $(ENGINE_ECO_VIEWS))/$(ENGINE)_slow.lib
