@@ -9,7 +9,8 @@ with the fix now in the specification. A second review of the fixed plan
 found three more (A to C), and the testbenches and checks found two more
 (D and E). A read of the repository before closure found five more (F1 to
 F5); F1 reopens D, whose first fix put a rule on the master that AHB-Lite
-does not allow.
+does not allow. The review of the late ECO on the signed-off layouts found
+six more (G1 to G6).
 
 .. list-table::
    :header-rows: 1
@@ -292,3 +293,85 @@ does not allow.
        have free tracks, and is listed as open.
      - runs tile_engine_04, leiria_ec_07, tile_engine_05 and leiria_ec_08
        (overflow by layer)
+   * - G1
+     - The top's ECO script stopped on the signed-off top ("hold term of
+       FRAME_CONFIG is a NOR2, not AND2"), because it was written on an
+       earlier netlist of the top. Synthesis of the signed-off RTL holds
+       FRAME_CONFIG through a NOR2 of the active-high reset and the write
+       decode and loads it through an AND2 of the low-active reset and the
+       same decode, where the earlier netlist had the two gates the other
+       way round. The read-back of bit 28 is now an OA332 with repeated
+       inputs in place of an OA222.
+     - medium
+     - Script change, no design change. The script accepts the hold and
+       load terms in either polarity and still checks that the two gates
+       share the decode, that their other inputs are complementary and
+       come from the core reset synchronizer, and that the load of
+       INIT_BANK is an AO32 of the held value and the write data. It reads
+       each read-back term of an OR-AND gate by the register that it
+       reads, and checks that bits 28 and 29 share their selects.
+     - ``make eco-top-layout`` on the signed-off top (13 spares, one new
+       buffer, no violation); ``make test-eco-top-script``, which turns the
+       hold term into an OR2 and sees the script stop with FLW-0962
+       (run leiria_ec_09)
+   * - G3
+     - The top's worst setup path at SS (+7.7 ps, run leiria_ec_08) was
+       taken to run from ``rst_n`` into the reset logic. The first path in
+       the sign-off report belongs to the ``path delay`` group of the
+       ``rst_n`` bound and has +189.2 ps. The worst path of the ``clk``
+       group runs from ``m_axis_tready`` to ``u_assembler.head_beat[*]``
+       through four to five hold buffers (about 190 ps at SS).
+     - low
+     - No layout change, since every corner meets its limit. The capture
+       registers hang on an ungated leaf that is clocked 84 ps before the
+       mean arrival at SS, from which the input budget counts, and 44 ps
+       after it at FF, so the same input needs hold buffers at FF and
+       loses them as setup at SS. Repair on the global routes and again
+       on the extracted routes left hold at FF 53.8 ps over its need.
+       The ``rst_n`` bound is kept as a bound on the wire to the
+       synchronizer. The worst register-to-register path at SS has
+       +83.9 ps.
+     - run leiria_ec_09 (``make top-reset-paths``)
+   * - G4
+     - The block testbench never reached the staging buffer's flush of a
+       part word in the cycle after a tile's last beat
+       (``flush_pending``). The engine's packer sends each held byte and
+       its 0xFF run as a job of its own, so most beats inside a tile carry
+       one to three bytes, as the interface allows, but the coder's last
+       byte is almost never 0xFF, so every tile of the earlier cases ended
+       on a one-byte beat and never left bytes over a staging word.
+     - medium
+     - Test change, no RTL change. The block case ``flush`` codes raw
+       bits after a mixed prefix, so that the coder emits only 0xFF, and
+       ends each of its eight tiles where the last beat leaves 1 to 3
+       bytes over a staging word after 5 to 7. The testbench checks every
+       byte and patch record against the model, and with
+       ``LEIRIA_EC_TB_PROBE`` also counts exactly one flush per tile. A
+       copy of the RTL without the flush fails the case, while the
+       frames, update_reuse, back_to_back, workload and backpressure runs
+       pass on it. The flush count itself was not seen to fail
+       alone, because the byte check fails first.
+     - block bench run test=flush (test=update_reuse,flush in the ECO
+       tree); the count only with ``+define+LEIRIA_EC_TB_PROBE``, outside
+       sign-off
+   * - G5
+     - The ECO configurations run in the ECO tree, where the sign-off
+       command finds no lock, so it reports the lock check as not
+       applicable and would not see a changed limit.
+     - medium
+     - The ECO tree's build compares each limits file of the tree with
+       the repository's and fails when one differs. The repository's own
+       lock check still runs on both levels.
+     - ``make test-eco-tree``, which builds the tree with a patch that
+       changes the engine's cell ceiling and sees it fail
+   * - G6
+     - The README called the block not signed off in full while the
+       global-route overflow row was open. Zero overflow before detailed
+       routing is an aim of this flow, which the specification does not
+       set as a target.
+     - low
+     - The README's status now follows the specification: the design is
+       signed off when one ``make signoff`` gives SIGNOFF PASS at every
+       level and the own target scripts pass. The overflow stays in
+       ``signoff/pending`` with its best figure and cause.
+     - ``signoff run --release`` on both frozen levels (run leiria_ec_09)

@@ -80,7 +80,9 @@ and keeps M8 and M9 for power. Both levels are closed flat with extracted
 parasitics. Four SRAM macros sit inside each engine and eight in the top,
 24 in all.
 
-The Makefile builds these views of the block and of the partition:
+``make views`` builds these views of the block and of the partition from
+their ECO layouts, in ``build/handoff/leiria_ec`` and
+``build/handoff/tile_engine``, with a ``MANIFEST`` of their checksums:
 
 ============= =====================================================================
 view          contents
@@ -88,11 +90,14 @@ view          contents
 GDS           the layout, macros and partitions merged
 LEF           outline, pins and obstructions (M1 to M7 obstructed, M8 and M9
               supply straps as pins)
-Liberty       timing models at the slow (SS, 0.63 V, 100 C) and fast corners,
-              one file per corner
+Liberty       timing models at SS (0.63 V, 100 C), TT and FF, one file per
+              corner, each written with that corner's cells and partition
+              views alone
 netlist       Verilog after routing, with the scan chains
-SPEF          extracted parasitics per corner
-SDC           the constraints of both modes
+SPEF          extracted parasitics, one file per corner. The kit has one set of
+              extraction rules, so the three files hold the same wires.
+SDC           the constraints of each mode (``func``, ``shift``), with the port
+              budgets resolved to the registers that they count from
 ============= =====================================================================
 
 The SRAM macros have typical timing views only, so every timing figure
@@ -187,11 +192,18 @@ Support for the frame header's disable_cdf_update flag comes as a late ECO
 on the signed-off layouts. The RTL change is kept as a patch, and layout
 scripts wire spare cells into the routed database of each level, so the
 ECO changes no pin, outline or macro position, and the LEF, the port
-budgets and the bump assumptions above hold for both layouts. With the ECO,
-FRAME_CONFIG bit 29 is DISABLE_CDF_UPDATE, 0 after reset and taken at
-FRAME_START with the other frame settings. Write it with the frame header's
-flag. The engines then code the frame without adapting the CDFs, and the
-update tile's save writes the rows as they were loaded, with the counters
-cleared. Without the ECO the bit reads 0 and ignores writes, so firmware
-can write it in either case. Bit 21 of the symbol word is reserved for the
-flag, so drive it 0. The README states which layout is signed off.
+budgets and the bump assumptions above hold for both layouts.
+
+With the ECO, FRAME_CONFIG bit 29 is DISABLE_CDF_UPDATE. It reads back as
+written, is 0 after a ``rst_n`` reset, and is taken with the other frame
+settings at FRAME_START, so a write while a frame runs takes effect with
+the next frame. Write it with the frame header's flag. The engines then
+code the frame without adapting the CDFs, and the update tile's save
+writes the rows as they were loaded, with the counters cleared. Without
+the ECO the bit reads 0 and ignores writes, so firmware can write it in
+either case. Bit 21 of the symbol word carries the flag from the top to
+the engines, so the tokenizer must drive it 0.
+
+The ECO layouts are the ones that ``make views`` hands off. Their sign-off
+figures stand beside the frozen layouts' in the README, with the runs
+that gave them.
