@@ -310,10 +310,33 @@ six more (G1 to G6).
        INIT_BANK is an AO32 of the held value and the write data. It reads
        each read-back term of an OR-AND gate by the register that it
        reads, and checks that bits 28 and 29 share their selects.
-     - ``make eco-top-layout`` on the signed-off top (13 spares, one new
-       buffer, no violation); ``make test-eco-top-script``, which turns the
+     - ``make eco-top-layout`` on the signed-off top (13 spares, five new
+       buffers, no violation); ``make test-eco-top-script``, which turns the
        hold term into an OR2 and sees the script stop with FLW-0962
        (run leiria_ec_09)
+   * - G2
+     - Equivalence of the top's ECO netlist ended without a verdict (exit
+       2) within its hour, with no register of one design related to the
+       other and the 256 clock gates unmatched. The same set-up on the
+       frozen routed top against the frozen RTL ended the same way after
+       2,240 s, and on the frozen synthesized top it stopped at once, so
+       the set-up was at fault. With two clocks (``clk``, ``hclk``) and the
+       gated engine clocks, the checker's rule on clocks and resets kept it
+       from using the synthesis stages, and its own search found no
+       relation.
+     - medium
+     - Set-up change. The top's proofs turn that rule off and ask instead
+       that every clock of the netlist come from one clock input through
+       buffers, inverters and clock gates, and every clear from one input
+       or synchronizer. Glitches and the ``clk`` to ``hclk`` crossings are
+       then not proved, and the crossings check of the sign-off command
+       stands for them. The frozen synthesized and routed tops and the
+       ECO top are each proved in under 20 s, without a proof unit by
+       unit. A routed top with one read data bit inverted ends not
+       equivalent (exit 1). A real difference may also end as exit 2,
+       which fails as well.
+     - ``make top-equiv-synth top-equiv test-top-equiv eco-top-equiv``
+       (run leiria_ec_10)
    * - G3
      - The top's worst setup path at SS (+7.7 ps, run leiria_ec_08) was
        taken to run from ``rst_n`` into the reset logic. The first path in
