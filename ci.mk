@@ -50,7 +50,8 @@ ci-all:
 
 # Whole sign-off of both levels and their ECOs from the sources, then the project's own checks
 # The engine runs first, because the top's levels check reads its report, and each ECO after
-# the level that it starts from. SIGNOFF_RELEASE=1 judges the release bars.
+# the level that it starts from. SIGNOFF_RELEASE=1 judges the release bars, which compare the
+# figures with those recorded by an earlier run with SIGNOFF_RECORD=1.
 SIGNOFF_OWN_CHECKS ?= check-floorplan top-check-floorplan slvt-share idle-power flat-timing \
 	reset-sim reset-sim-netlist scan-sim top-equiv test-top-equiv eco-engine-equiv eco-top-equiv eco-targets views
 

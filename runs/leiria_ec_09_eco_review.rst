@@ -23,8 +23,16 @@ ran::
            fail synth/test=idle: ... cannot open tests/cases/block/frames/frames_count.hex
    SIGNOFF FAIL leiria_ec (not signed off): 29 passed; failed: gatesim; not applicable: frozen, antenna, rebuilt, faults
 
-Every other check passed, and no line named the open row. The release run
-of record is the one from a clean checkout (run leiria_ec_10).
+Every other check passed, and no line named the open row. A first
+release run from a clean clone with ``SIGNOFF_RECORD=1`` as well stopped
+before any check, since the release bars compare the figures with the
+record that an earlier run wrote::
+
+   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+The ECO top was therefore recorded first (run leiria_ec_eco_00), and the
+release run of record is the one from a clean checkout of the commit that
+holds that record (run leiria_ec_10).
 
 Worst setup path of the top
 ---------------------------

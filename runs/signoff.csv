@@ -16,6 +16,23 @@ leiria_ec,setup_slack_ns,0.007739
 leiria_ec,synth_cells,15967
 leiria_ec,timed_endpoints,29835
 leiria_ec,wire_length_um,582681
+leiria_ec_eco,bench_cycles,128061
+leiria_ec_eco,bench_idle_end_ns,134912
+leiria_ec_eco,bench_idle_start_ns,130892
+leiria_ec_eco,bench_msymbols_per_s,1990.05
+leiria_ec_eco,cell_area_um2,4056.07
+leiria_ec_eco,core_area_um2,28315.2
+leiria_ec_eco,die_area_um2,74614.3
+leiria_ec_eco,excepted_endpoints,2844
+leiria_ec_eco,exceptions,18
+leiria_ec_eco,hold_slack_ns,0.005909
+leiria_ec_eco,max_delays_ns,5.005
+leiria_ec_eco,period_ns,1.005
+leiria_ec_eco,power_mw,220.996
+leiria_ec_eco,setup_slack_ns,0.007754
+leiria_ec_eco,synth_cells,24777
+leiria_ec_eco,timed_endpoints,29848
+leiria_ec_eco,wire_length_um,583409
 tile_engine,bench_cycles,5092
 tile_engine,bench_idle_end_ns,5945.08
 tile_engine,bench_idle_start_ns,1925.08
