@@ -204,6 +204,18 @@ the ECO the bit reads 0 and ignores writes, so firmware can write it in
 either case. Bit 21 of the symbol word carries the flag from the top to
 the engines, so the tokenizer must drive it 0.
 
-The ECO layouts are the ones that ``make views`` hands off. Their sign-off
-figures stand beside the frozen layouts' in the README, with the runs
-that gave them.
+The ECO layouts are the ones that ``make views`` hands off. Release 1.0
+signed them off with these figures (runs tile_engine_eco_01 and
+leiria_ec_eco_01), next to the frozen layouts' in the README:
+
+=================================  ==================  ==================
+Figure                             Engine              Block
+=================================  ==================  ==================
+Spare cells used, cells added      5, none             13, 5 buffers
+Setup slack, SS, func              +27.6 ps            +7.8 ps
+Hold slack, FF                     +1.8 ps             +5.9 ps
+Static drop                        0.42%               2.07%
+Workload power                     37.5 mW             221.0 mW
+Idle power against workload        not measured        14.59%
+Throughput                         497.51 Msym/s       1990.05 Msym/s
+=================================  ==================  ==================
