@@ -397,4 +397,5 @@ six more (G1 to G6).
        signed off when one ``make signoff`` gives SIGNOFF PASS at every
        level and the own target scripts pass. The overflow stays in
        ``signoff/pending`` with its best figure and cause.
-     - ``signoff run --release`` on both frozen levels (run leiria_ec_09)
+     - ``signoff run --release`` on the frozen engine (run leiria_ec_09),
+       and on all four configurations in release 1.0 (run leiria_ec_10)

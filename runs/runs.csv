@@ -17,3 +17,7 @@ tile_engine_05,2026-12-23,tile_engine,signoff,27.5,0.0,1.8,6,0,2283.3,cb88242,cl
 leiria_ec_08,2026-12-23,leiria_ec,signoff,7.7,0.0,5.9,36,0,4055.3,cb88242,clean clone; hold aim 8 ps and repair on extracted routes; 1995 hold buffers; drop 2.07%; flat +16.3/+1.8 ps; idle 14.59%; recorded; SIGNOFF PASS
 tile_engine_eco_00,2026-12-23,tile_engine,eco,27.6,0.0,1.8,,0,2283.3,5dda410,disable_cdf_update on the frozen engine of tile_engine_05 with 5 spares and no new cell; equivalence proved; recorded; SIGNOFF PASS
 leiria_ec_eco_00,2026-12-24,leiria_ec,eco,7.8,0.0,5.9,,0,4056.1,3e64c37,disable_cdf_update on the frozen top of leiria_ec_08 with 13 spares and 5 new buffers (one for the frame's copy and four for the engines' sym_data[21]); on the ECO engines; recorded; SIGNOFF PASS
+tile_engine_06,2026-12-24,tile_engine,release,27.5,0.0,1.8,6,0,2283.3,a970ea7,release 1.0 from a clean clone; repeats tile_engine_05; SIGNOFF PASS under --release
+leiria_ec_10,2026-12-24,leiria_ec,release,7.7,0.0,5.9,36,0,4055.3,a970ea7,release 1.0 from a clean clone; repeats leiria_ec_08; all own checks and equivalence proofs pass on frozen and ECO layouts; SIGNOFF PASS under --release
+tile_engine_eco_01,2026-12-24,tile_engine,release,27.6,0.0,1.8,,0,2283.3,a970ea7,release 1.0; ECO engine repeats tile_engine_eco_00; SIGNOFF PASS under --release
+leiria_ec_eco_01,2026-12-24,leiria_ec,release,7.8,0.0,5.9,,0,4056.1,a970ea7,release 1.0; ECO top on the ECO engines repeats leiria_ec_eco_00; idle 14.59%; SIGNOFF PASS under --release
