@@ -51,8 +51,27 @@ foreach parameter $::env(SYNTH_PARAMETERS) {
     read_rtl -parameter $parameter
 }
 
-# Read the constraints
-read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+# Read the constraints without the bounds on asynchronous inputs
+# A set_max_delay from the rst_n port also covers the core reset's path through the scan bypass, and
+# gatesyn then leaves every register enable that reads the core reset without a clock gate (1,238
+# registers of the top in release 1.0). The bound only serves sign-off, which reads the full file.
+set sdc_handle [open $::env(SYNTH_SDC)]
+set sdc_lines [split [read $sdc_handle] \n]
+close $sdc_handle
+set synth_sdc $out/[file tail $::env(SYNTH_SDC)]
+set sdc_handle [open $synth_sdc w]
+set dropped 0
+foreach line $sdc_lines {
+    if {[regexp {^\s*set_max_delay\s.*-from\s+\[get_ports\s} $line]} {
+        puts $sdc_handle "# dropped for synthesis: $line"
+        incr dropped
+        continue
+    }
+    puts $sdc_handle $line
+}
+close $sdc_handle
+puts "synthesis: $dropped bounds on input ports left out of $synth_sdc"
+read_sdc -read_dir /opt/signoff $synth_sdc
 
 # Build the netlist
 synthesize -effort medium -stages $out/stages

@@ -14,6 +14,9 @@ help-targets:
 	@echo "  flat-timing           setup at slow, hold at slow and fast, both modes, top and engines flat"
 	@echo "  targets               the three checks at the block"
 	@echo "  test-targets          each check on a wrong input, which must fail"
+	@echo "  power-breakdown       idle and workload power by clock group, level and Vt, and insertion delay at"
+	@echo "                        SS, TT and FF, of the ECO sign-off files (BREAKDOWN_BUILD=folder for another build)"
+	@echo "  test-power-breakdown  the breakdown on wrong inputs, which must fail"
 	@echo "Each level is taken from sign-off, else from the routed flow, else from placement"
 	@echo "(now: engine $(TARGETS_ENGINE_STAGE), top $(TARGETS_TOP_STAGE); set TARGETS_ENGINE_STAGE or TARGETS_TOP_STAGE to choose)."
 
@@ -148,3 +151,49 @@ test-flat-timing: $(TARGETS_FLAT_INPUTS)
 .PHONY: targets test-targets
 targets: slvt-share idle-power flat-timing
 test-targets: test-slvt-share test-idle-power test-flat-timing
+
+# Power and clock breakdown
+# The power of each instance in the idle and workload windows and the clock arrival at each level of
+# the tree, read from the ECO sign-off files and the activity of the ECO tree's idle-power check, as
+# eco-targets points the targets at them. Set BREAKDOWN_BUILD to another build folder, such as a
+# release's, BREAKDOWN_SDC to the constraints it was built with, and BREAKDOWN_WORK to where the
+# reports go.
+BREAKDOWN_BUILD ?= $(BUILD)
+BREAKDOWN_TOP_SIGNOFF ?= $(BREAKDOWN_BUILD)/signoff/$(TOP)_eco
+BREAKDOWN_ENGINE_SIGNOFF ?= $(BREAKDOWN_BUILD)/signoff/$(ENGINE)_eco
+BREAKDOWN_ACTIVITY ?= $(BREAKDOWN_BUILD)/targets_eco/idle_power_block
+BREAKDOWN_WORK ?= $(BUILD)/targets_eco/power_breakdown
+BREAKDOWN_LABEL ?=
+BREAKDOWN_SDC ?= $(TOP_SDC)
+BREAKDOWN_CORNER_LIBS = --libs SS='$(TARGETS_SLOW_LIBS)' --libs TT='$(TARGETS_TYPICAL_LIBS)' --libs FF='$(TARGETS_FAST_LIBS)'
+
+# The top synthesized without the bound on rst_n, which tells the registers whose gates that bound
+# keeps out. Set BREAKDOWN_UNBOUND_SYNTH to such a netlist made before.
+BREAKDOWN_UNBOUND_DIR := $(BUILD)/power_breakdown/unbound_synth
+BREAKDOWN_UNBOUND_SYNTH ?= $(BREAKDOWN_UNBOUND_DIR)/$(TOP).v
+BREAKDOWN_RESET_BOUND := set_max_delay -ignore_clock_latency -from [get_ports rst_n]
+
+$(BREAKDOWN_UNBOUND_DIR)/$(TOP)_func.sdc: $(TOP_SDC)
+	mkdir -p $(dir $@)
+	grep -v -F -e '$(BREAKDOWN_RESET_BOUND)' $< > $@.new
+	test $$(( $$(wc -l < $<) - $$(wc -l < $@.new) )) -eq 1
+	mv $@.new $@
+
+$(BREAKDOWN_UNBOUND_DIR)/$(TOP).v: $(BREAKDOWN_UNBOUND_DIR)/$(TOP)_func.sdc $(TOP_BUILD)/sources.f $(TOP_SOURCES) \
+		$(SYNTH_SCRIPT) $(TOP_ENGINE_LIBS)
+	$(call synthesize,$(TOP),$(TOP_BUILD)/sources.f,$<,$(BREAKDOWN_UNBOUND_DIR),$(TOP_MACRO_LIBS),$(TOP_BLACKBOXES),)
+
+.PHONY: power-breakdown
+power-breakdown: $(BREAKDOWN_UNBOUND_SYNTH)
+	THREADS=$(THREADS) python3 scripts/power_breakdown.py \
+		--top-netlist $(BREAKDOWN_TOP_SIGNOFF)/layout/final.v --engine-netlist $(BREAKDOWN_ENGINE_SIGNOFF)/layout/final.v \
+		$(foreach corner,SS TT FF,--top-spef $(corner)=$(BREAKDOWN_TOP_SIGNOFF)/parasitics/$(corner).spef \
+			--engine-spef $(corner)=$(BREAKDOWN_ENGINE_SIGNOFF)/parasitics/$(corner).spef) \
+		$(BREAKDOWN_CORNER_LIBS) --saif idle=$(BREAKDOWN_ACTIVITY)/idle.saif \
+		--saif workload=$(BREAKDOWN_ACTIVITY)/workload.saif --sdc $(BREAKDOWN_SDC) \
+		--unbound-synth $(BREAKDOWN_UNBOUND_SYNTH) --engines '$(TARGETS_ENGINES)' \
+		--label '$(BREAKDOWN_LABEL)' --work $(BREAKDOWN_WORK)
+
+.PHONY: test-power-breakdown
+test-power-breakdown:
+	tests/power_breakdown/run.sh
