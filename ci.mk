@@ -42,7 +42,8 @@ signoff-function:
 
 # Every step, with a count of passes and failures
 CI_STEPS ?= model-test cases-check docs-check signoff-function eco-function test-eco-tree ci test-check-floorplan \
-	top-early test-check-top-floorplan reset-sim test-reset-sim scan-sim test-scan-sim
+	top-early test-check-top-floorplan reset-sim test-reset-sim scan-sim test-scan-sim test-lef-check \
+	test-power-breakdown
 
 .PHONY: ci-all
 ci-all:
@@ -53,7 +54,7 @@ ci-all:
 # the level that it starts from. SIGNOFF_RELEASE=1 judges the release bars, which compare the
 # figures with those recorded by an earlier run with SIGNOFF_RECORD=1.
 SIGNOFF_OWN_CHECKS ?= check-floorplan top-check-floorplan slvt-share idle-power flat-timing \
-	reset-sim reset-sim-netlist scan-sim top-equiv test-top-equiv eco-engine-equiv eco-top-equiv eco-targets views
+	reset-sim reset-sim-netlist scan-sim top-equiv test-top-equiv eco-engine-equiv eco-top-equiv eco-targets views lef-check
 
 .PHONY: signoff
 signoff:
