@@ -79,6 +79,11 @@ set_max_delay -ignore_clock_latency -from [get_ports rst_n] 1005
 # Drop the removal check of rst_n, because release is resynchronized.
 set_false_path -hold -from [get_ports rst_n]
 
+# Test mode
+# test_mode is held low above, but it passes the reset bypass into register enables, so it gets a
+# delay too and every path through the bypass stays timed where the case analysis does not apply.
+set_input_delay {*}$core 0 [get_ports test_mode]
+
 # Fabric reset
 # AHB-Lite releases hresetn synchronously to hclk, and the slave takes it as a synchronous reset, so
 # it has the budget of the other bus inputs.
