@@ -113,14 +113,15 @@ synth: $(ENGINE_SYNTH)/$(ENGINE).v
 # Layout constraints
 # The layout flow leaves scan_en free, so that shift paths into the scan inputs
 # get hold repair too. Sign-off's modes hold it by case analysis.
-# The copy also times the hold of the data inputs 8 ps early. Their budget counts from the mean
-# clock arrival, which sign-off measures on the routed tree, and it read a scan input 3.5 ps worse
-# than repair did (run tile_engine_05).
+# The copy also times the hold of the data and scan inputs 8 ps early. Their budget counts from the
+# mean clock arrival, which sign-off measures on the routed tree, and it read a scan input 3.5 ps
+# worse than repair did (run tile_engine_05).
 $(ENGINE_FLOW_SDC): $(ENGINE_SDC)
 	mkdir -p $(dir $@)
 	grep -v '^set_case_analysis .*scan_en' $< | \
-		sed -E '/rst_n/! s/^(set_input_delay \{\*\}\$$outside -min) 0 /\1 -8 /' > $@.new
-	test $$(diff $< $@.new | grep -c '^<') -eq 6
+		sed -E -e '/rst_n/! s/^(set_input_delay \{\*\}\$$outside -min) 0 /\1 -8 /' \
+			-e 's/^set earliest ([0-9]+)$$/set earliest [expr {\1 - 8}]/' > $@.new
+	test $$(diff $< $@.new | grep -c '^<') -eq 3
 	mv $@.new $@
 
 # Floorplan
@@ -342,3 +343,5 @@ include eco/eco.mk
 include eco/layout.mk
 include tools/equiv_top.mk
 include eco/handoff.mk
+include eco/lef_check.mk
+include tools/boundary.mk

@@ -27,29 +27,36 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set budget 603
 
+# Earliest inputs from the top's launch
+# Flat timing of release 1.0 gave each data input at least 33 ps after the mean at FF, and rst_n
+# 24.5 ps, including the top's driver. The driving cell below adds about 12.5 ps, so 15 ps and 10 ps
+# leave about 5 and 2 ps of that for the top's layout to move, and flat timing checks the rest.
+set earliest 15
+set earliest_reset 10
+
 # Reset
 set_input_delay {*}$outside -max $budget [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}$outside -min $earliest_reset [get_ports rst_n]
 
 # Symbol words
 set_input_delay {*}$outside -max $budget [get_ports {sym_valid sym_data[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {sym_valid sym_data[*]}]
+set_input_delay {*}$outside -min $earliest [get_ports {sym_valid sym_data[*]}]
 set_output_delay {*}$outside -max $budget [get_ports sym_ready]
 set_output_delay {*}$outside -min 0 [get_ports sym_ready]
 
 # Context load
 set_input_delay {*}$outside -max $budget [get_ports {ld_valid ld_row[*] ld_data[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {ld_valid ld_row[*] ld_data[*]}]
+set_input_delay {*}$outside -min $earliest [get_ports {ld_valid ld_row[*] ld_data[*]}]
 
 # Context save
 set_input_delay {*}$outside -max $budget [get_ports sv_req]
-set_input_delay {*}$outside -min 0 [get_ports sv_req]
+set_input_delay {*}$outside -min $earliest [get_ports sv_req]
 set_output_delay {*}$outside -max $budget [get_ports {sv_valid sv_row[*] sv_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {sv_valid sv_row[*] sv_data[*]}]
 
 # Byte stream
 set_input_delay {*}$outside -max $budget [get_ports bs_ready]
-set_input_delay {*}$outside -min 0 [get_ports bs_ready]
+set_input_delay {*}$outside -min $earliest [get_ports bs_ready]
 set_output_delay {*}$outside -max $budget [get_ports {bs_valid bs_data[*] bs_keep[*] bs_last}]
 set_output_delay {*}$outside -min 0 [get_ports {bs_valid bs_data[*] bs_keep[*] bs_last}]
 
