@@ -478,9 +478,20 @@ Clock
 ``clk`` enters through the south channel to a root at the centre of the
 strip, where the four engine clock gates sit. Each gated clock runs to its
 engine's clock pin in the middle of the port edge, so each engine's tree
-starts at the root and a stopped engine stops all of it. Each engine builds
-its own tree inside the partition, and the top's tree serves its own flops
-and macros. ``hclk`` enters from the north and serves only the slave.
+starts at the root and a stopped engine stops all of it. The gates are
+placed at the root before the tree is built and are held there to the end
+of the layout, because the tree builder would otherwise move each gate out
+to its engine and leave the long span to the engine ungated. Each engine
+builds its own tree inside the partition, and the top's tree serves its own
+flops and macros. ``hclk`` enters from the north and serves only the slave.
+
+Synthesis gives a clock gate to every set of 8 or more top register bits
+that share an enable, including the enables that read the core reset
+(``if (!rst_n) ... else if (load)``). Registers without an enable (valid
+flags, counters and pointers that move every cycle) and smaller sets stay on
+ungated leaves. The idle figure then comes mostly from the ungated part of
+the top's tree, the ungated registers and the top's gates, as the power
+breakdown shows (``make power-breakdown``).
 
 Power grid
 ~~~~~~~~~~
@@ -538,6 +549,29 @@ At the top, the part from a top register to the engine pin, or from the
 pin to a top register, also fits in 40%, and the remaining 20% (201 ps)
 covers the long wires of the 256-bit buses across the strip. Flat timing
 across both levels checks the whole path.
+
+For hold, the engine's constraints count its inputs from the top's real
+launch rather than from 0 ps. Flat timing of release 1.0 at FF gave every
+data input (``sym_``, ``ld_``, ``sv_req``, ``bs_ready``) at least 33 ps
+after the engine's mean register clock arrival, and ``rst_n`` 24.5 ps. That
+is a top register's clock-to-output of 36 to 47 ps on a leaf clocked 11 to
+22 ps before the engine's mean, plus the top's cells and the channel's wire
+(``make boundary-budget``). The engine's driving cell adds about 12.5 ps to
+its input delay, so the minimum input delay is:
+
+========================== ========== =====================================
+inputs                     -min (ps)  margin under the measured arrival
+========================== ========== =====================================
+``sym_``, ``ld_``,         15         5.6 ps
+``sv_req``, ``bs_ready``
+``rst_n``                  10         2.0 ps
+``scan_in``                0          (shift mode only, from the top's
+                                      ports)
+========================== ========== =====================================
+
+The margin covers changes of the top's layout, and flat timing at SS and FF
+checks the whole path, so a top that launches earlier shows as a flat hold
+miss.
 
 The top's own ports carry the budgets of the chip: 450 ps of input and
 output delay on ``sym_``, 500 ps on ``m_axis_`` outputs and on

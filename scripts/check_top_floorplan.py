@@ -279,15 +279,10 @@ def main():
     # Check the clock root
     # Walk back from each engine's clock pin through buffers and inverters to its clock gate.
     print("clock root")
-    if arguments.routed:
-        print("  not judged: the tree stage moves the engines' clock gates toward the engines, so the rule holds for the placement only")
-        engines_to_judge = []
-    else:
-        engines_to_judge = engines
     axis = (channel_left + channel_right) / 2
     centre = (strip_bottom + strip_top) / 2
     net_of = {connection: net for net, connections in design["nets"].items() for connection in connections}
-    for name in engines_to_judge:
+    for name in engines:
         gate = None
         net = net_of.get((name, "clk"))
         for _ in range(20):

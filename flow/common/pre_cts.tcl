@@ -23,3 +23,19 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 puts "cts: [llength $::detached_clock_pins] macro clock pins held off the tree"
+
+# Hold the engines' clock gates where the floorplan puts them
+# The tree builder moves a clock gate toward its loads, which would carry the ungated clock out to
+# each engine and leave the gated span short. FIRM keeps every later step from moving them.
+if {[info exists ::env(CLOCK_ENGINE_GATES)]} {
+    foreach name $::env(CLOCK_ENGINE_GATES) {
+        set gate [$block findInst $name]
+        if {$gate eq "NULL"} {
+            utl::error FLW 995 "Clock gate $name is not in the design"
+        }
+        $gate setPlacementStatus FIRM
+        lassign [$gate getLocation] x y
+        puts [format "cts: %s held at %.3f %.3f" $name [expr {double($x) / [$block getDbUnitsPerMicron]}] \
+            [expr {double($y) / [$block getDbUnitsPerMicron]}]]
+    }
+}
