@@ -55,3 +55,16 @@ proc report_hold_classes {label target} {
             [llength $sorted] [lindex $sorted $middle] [lindex $sorted 0] [lindex $skew_sorted $middle]]
     }
 }
+
+# Repair hold with the HB delay cells freed
+# The cell bars keep the HB cells out of every other step, where they would serve as slow port,
+# clock and repair buffers. In hold repair one of them gives the delay of two or three buffers.
+proc repair_hold {args} {
+    set cells [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+    if {[llength $cells] == 0} {
+        utl::error FLW 996 "No HB delay cells in the libraries"
+    }
+    unset_dont_use $cells
+    repair_timing -hold {*}$args
+    set_dont_use $cells
+}

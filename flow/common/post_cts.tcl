@@ -89,7 +89,8 @@ report_hold_classes cts_before_repair $::env(HOLD_SLACK_MARGIN)
 
 # Repair setup and hold at every corner
 set hold_args [expr {[info exists ::env(HOLD_REPAIR_ARGS)] ? $::env(HOLD_REPAIR_ARGS) : {}}]
-repair_timing_helper {*}$hold_args
+repair_timing_helper -setup
+repair_hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$hold_args
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -80,12 +80,13 @@ export SKIP_REPORT_METRICS = 1
 
 # Timing corners for repair, the macros' and engine's views in both
 export SETUP_SLACK_MARGIN = 5
-# Hold repair aims 8 ps over the 8 ps uncertainty. At an aim of 3 ps sign-off read SRAM data inputs
-# 6.4 ps worse than repair on the global routes (run leiria_ec_07), with the SRAM clock pins at the
-# ends of long leaves.
-export HOLD_SLACK_MARGIN = 8
-# The detailed-route stage does not see HOLD_SLACK_MARGIN, so its hold repair reads this copy.
-export LEIRIA_ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+# Hold repair aims 4 ps over the 8 ps uncertainty on the placement and the global routes, and 5 ps
+# on the extracted detailed routes, which read 2.3 ps above sign-off in run leiria_ec_08 (8.2 ps
+# after the repair, 5.9 ps signed off). An aim of 8 ps everywhere padded some 200 partition outputs
+# that met hold by 2 ps on the global routes.
+export HOLD_SLACK_MARGIN = 4
+# The detailed-route stage does not see HOLD_SLACK_MARGIN, so its hold repair reads its own.
+export LEIRIA_ROUTED_HOLD_MARGIN = 5
 export LEIRIA_HOLD_CLASSES = $(LEIRIA_ROOT)/flow/common/hold_classes.tcl
 
 # Clock tree

@@ -1,6 +1,7 @@
 # Leiria-EC repair of slow nets on the detailed routes
 
 source $::env(LEIRIA_FLOW_DIR)/slow_nets.tcl
+source $::env(LEIRIA_HOLD_CLASSES)
 set block [ord::get_db_block]
 
 # Extract the routed wires for every corner
@@ -73,7 +74,7 @@ set inputs [unbuffered_inputs]
 puts "drt: [dict size $inputs] inputs without a buffer: [dict values $inputs]"
 buffer_slow_nets $inputs
 set hold_args [expr {[info exists ::env(HOLD_REPAIR_ARGS)] ? $::env(HOLD_REPAIR_ARGS) : {}}]
-repair_timing -hold -hold_margin $::env(LEIRIA_ROUTED_HOLD_MARGIN) {*}$hold_args
+repair_hold -hold_margin $::env(LEIRIA_ROUTED_HOLD_MARGIN) {*}$hold_args
 set touched {}
 set added 0
 foreach inst [$block getInsts] {

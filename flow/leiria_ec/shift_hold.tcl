@@ -18,7 +18,8 @@ foreach corner $::env(CORNERS) {
 
 # Repair hold on the chains at every corner
 set hold_args [expr {[info exists ::env(HOLD_REPAIR_ARGS)] ? $::env(HOLD_REPAIR_ARGS) : {}}]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$hold_args
+source $::env(LEIRIA_HOLD_CLASSES)
+repair_hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$hold_args
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

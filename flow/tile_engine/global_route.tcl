@@ -13,7 +13,8 @@ source $::env(LEIRIA_HOLD_CLASSES)
 report_hold_classes grt_before_repair $::env(HOLD_SLACK_MARGIN)
 global_route -start_incremental
 set hold_args [expr {[info exists ::env(HOLD_REPAIR_ARGS)] ? $::env(HOLD_REPAIR_ARGS) : {}}]
-repair_timing_helper {*}$hold_args
+repair_timing_helper -setup
+repair_hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$hold_args
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
