@@ -3,7 +3,11 @@
 TARGETS_BUILD := $(BUILD)/targets
 TARGETS_ENGINES := u_engine0 u_engine1 u_engine2 u_engine3
 TARGETS_SLVT_LIMIT ?= 35
-TARGETS_IDLE_LIMIT ?= 15
+# The requirements allow 15% of idle power. Release 1.1 aims at 12%, to leave the chip's idle budget
+# a margin over figures that rest on typical-only SRAM views.
+TARGETS_IDLE_LIMIT ?= 12
+TARGETS_HOLD_ENGINE_LIMIT ?= 500
+TARGETS_HOLD_TOP_LIMIT ?= 1000
 
 .PHONY: help-targets
 help-targets:
@@ -12,8 +16,10 @@ help-targets:
 	@echo "  idle-power            idle standard-cell power of the block against its workload, at most $(TARGETS_IDLE_LIMIT)%"
 	@echo "  idle-power-engine     the same on the engine alone, with its own testbench"
 	@echo "  flat-timing           setup at slow, hold at slow and fast, both modes, top and engines flat"
+	@echo "  hold-buffers          hold buffers of each level, at most $(TARGETS_HOLD_ENGINE_LIMIT) in the engine and $(TARGETS_HOLD_TOP_LIMIT) at the top"
 	@echo "  targets               the three checks at the block"
 	@echo "  test-targets          each check on a wrong input, which must fail"
+	@echo "  test-hold-buffers     the hold-buffer count on wrong inputs, which must fail"
 	@echo "  power-breakdown       idle and workload power by clock group, level and Vt, and insertion delay at"
 	@echo "                        SS, TT and FF, of the ECO sign-off files (BREAKDOWN_BUILD=folder for another build)"
 	@echo "  test-power-breakdown  the breakdown on wrong inputs, which must fail"
@@ -110,6 +116,16 @@ slvt-share:
 .PHONY: test-slvt-share
 test-slvt-share:
 	tests/slvt_share/run.sh
+
+# Hold buffers
+.PHONY: hold-buffers
+hold-buffers: $(TARGETS_ENGINE_LAYOUT) $(TARGETS_TOP_LAYOUT)
+	python3 scripts/hold_buffers.py --level $(ENGINE)=$(TARGETS_ENGINE_LAYOUT):$(TARGETS_HOLD_ENGINE_LIMIT) \
+		--level $(TOP)=$(TARGETS_TOP_LAYOUT):$(TARGETS_HOLD_TOP_LIMIT)
+
+.PHONY: test-hold-buffers
+test-hold-buffers:
+	tests/hold_buffers/run.sh
 
 # Idle power
 .PHONY: idle-power
