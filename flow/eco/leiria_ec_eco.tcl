@@ -147,46 +147,111 @@ proc fanin_registers {net depth} {
     return [lsort -unique $found]
 }
 
-# Find the core reset
-# FRAME_CONFIG's fields hold and load through an AND2 and a NOR2 that share the write decode,
-# in either polarity. The AND2's other input is the core reset (low active), the NOR2's the
-# active-high reset, so the hold term is one gate and the load term the other.
+# Find the core reset and FRAME_CONFIG's write decode
+# FRAME_CONFIG's fields take one of two forms. In the first, each loads through an AO32 whose
+# hold and load terms come from an AND2 and a NOR2 that share the write decode, in either
+# polarity, with the core reset (low active) on the AND2 and the active-high reset on the NOR2.
+# In the second, each loads through an AO33 of the core reset, the decode low and the held
+# value, ORed with the core reset, the decode and the write data.
 set config_bank [register {^u_registers\.init_bank\$}]
+set write_28 [register {^u_registers\.wdata\[28\]\$}]
 set bank_gate [driver [pin_net $config_bank D]]
-expect $bank_gate AO32* "The load of u_registers.init_bank"
-expect_register [pin_net $bank_gate A2] $config_bank 1 "The hold input of u_registers.init_bank"
-expect_register [pin_net $bank_gate A3] $config_bank 1 "The hold input of u_registers.init_bank"
-expect_register [pin_net $bank_gate B1] [register {^u_registers\.wdata\[28\]\$}] 1 "The write data of u_registers.init_bank"
-set config_hold [pin_net $bank_gate A1]
-set config_load [pin_net $bank_gate B2]
-set hold_gate [logic_driver $config_hold]
-set load_gate [logic_driver $config_load]
-if {[string match AND2* [[$hold_gate getMaster] getName]]} {
-    expect $load_gate NOR2* "The load term of FRAME_CONFIG, with an AND2 hold term,"
-    set and_gate $hold_gate
-    set nor_gate $load_gate
-} else {
-    expect $hold_gate NOR2* "The hold term of FRAME_CONFIG"
-    expect $load_gate AND2* "The load term of FRAME_CONFIG, with a NOR2 hold term,"
-    set and_gate $load_gate
-    set nor_gate $hold_gate
-}
-set decode ""
-foreach and_pin {A B} {
-    foreach nor_pin {A B} {
-        if {[pin_net $and_gate $and_pin] eq [pin_net $nor_gate $nor_pin]} {
-            set decode [pin_net $and_gate $and_pin]
-            set reset_n [pin_net $and_gate [expr {$and_pin eq "A" ? "B" : "A"}]]
-            set reset [pin_net $nor_gate [expr {$nor_pin eq "A" ? "B" : "A"}]]
+set config_form [expr {[string match AO33* [[$bank_gate getMaster] getName]] ? "ao33" : "ao32"}]
+if {$config_form eq "ao32"} {
+    expect $bank_gate AO32* "The load of u_registers.init_bank"
+    expect_register [pin_net $bank_gate A2] $config_bank 1 "The hold input of u_registers.init_bank"
+    expect_register [pin_net $bank_gate A3] $config_bank 1 "The hold input of u_registers.init_bank"
+    expect_register [pin_net $bank_gate B1] $write_28 1 "The write data of u_registers.init_bank"
+    set config_hold [pin_net $bank_gate A1]
+    set config_load [pin_net $bank_gate B2]
+    set hold_gate [logic_driver $config_hold]
+    set load_gate [logic_driver $config_load]
+    if {[string match AND2* [[$hold_gate getMaster] getName]]} {
+        expect $load_gate NOR2* "The load term of FRAME_CONFIG, with an AND2 hold term,"
+        set and_gate $hold_gate
+        set nor_gate $load_gate
+    } else {
+        expect $hold_gate NOR2* "The hold term of FRAME_CONFIG"
+        expect $load_gate AND2* "The load term of FRAME_CONFIG, with a NOR2 hold term,"
+        set and_gate $load_gate
+        set nor_gate $hold_gate
+    }
+    set decode ""
+    foreach and_pin {A B} {
+        foreach nor_pin {A B} {
+            if {[pin_net $and_gate $and_pin] eq [pin_net $nor_gate $nor_pin]} {
+                set decode [pin_net $and_gate $and_pin]
+                set reset_n [pin_net $and_gate [expr {$and_pin eq "A" ? "B" : "A"}]]
+                set reset [pin_net $nor_gate [expr {$nor_pin eq "A" ? "B" : "A"}]]
+            }
         }
     }
-}
-if {$decode eq ""} {
-    utl::error FLW 964 "The hold and load terms of FRAME_CONFIG share no decode"
-}
-lassign [source_of $reset] reset_cell reset_pin reset_inverted
-if {[source_of $reset_n] ne [list $reset_cell $reset_pin [expr {!$reset_inverted}]]} {
-    utl::error FLW 965 "[$reset_n getName] is not the complement of [$reset getName]"
+    if {$decode eq ""} {
+        utl::error FLW 964 "The hold and load terms of FRAME_CONFIG share no decode"
+    }
+    lassign [source_of $reset] reset_cell reset_pin reset_inverted
+    if {[source_of $reset_n] ne [list $reset_cell $reset_pin [expr {!$reset_inverted}]]} {
+        utl::error FLW 965 "[$reset_n getName] is not the complement of [$reset getName]"
+    }
+    set form_note "hold [$config_hold getName] ([[$hold_gate getMaster] getName]), load [$config_load getName] ([[$load_gate getMaster] getName])"
+} else {
+    # Sort the AO33's two terms into the hold term and the load term
+    set terms [dict create]
+    foreach letter {A B} {
+        dict set terms $letter [lmap pin {1 2 3} {pin_net $bank_gate $letter$pin}]
+    }
+    set hold_term ""
+    set load_term ""
+    dict for {letter nets} $terms {
+        foreach net $nets {
+            if {[source_of $net] eq [list [plain [$config_bank getName]] QN 1]} {
+                set hold_term $nets
+                set held $net
+            }
+            if {[source_of $net] eq [list [plain [$write_28 getName]] QN 1]} {
+                set load_term $nets
+                set written $net
+            }
+        }
+    }
+    if {$hold_term eq "" || $load_term eq "" || $hold_term eq $load_term} {
+        utl::error FLW 962 "The hold term of FRAME_CONFIG: [$bank_gate getName] has no term of the held value and another of the write data"
+    }
+
+    # Take the core reset as the net of both terms, and the decode as the rest
+    set reset_n ""
+    foreach net $hold_term {
+        if {$net ne $held && [lsearch -exact $load_term $net] >= 0} {
+            set reset_n $net
+        }
+    }
+    if {$reset_n eq ""} {
+        utl::error FLW 964 "The hold and load terms of FRAME_CONFIG share no core reset"
+    }
+    foreach net $hold_term {
+        if {$net ne $held && $net ne $reset_n} {
+            set decode_n $net
+        }
+    }
+    foreach net $load_term {
+        if {$net ne $written && $net ne $reset_n} {
+            set decode $net
+        }
+    }
+    set decode_inverter [logic_driver $decode_n]
+    expect $decode_inverter INV* "The hold term of FRAME_CONFIG, the write decode low,"
+    if {[source_of [pin_net $decode_inverter A]] ne [source_of $decode]} {
+        utl::error FLW 962 "The hold term of FRAME_CONFIG reads [$decode_n getName], which is not the complement of the write decode [$decode getName]"
+    }
+
+    # Find the active-high reset behind the core reset
+    lassign [source_of $reset_n] reset_cell reset_pin reset_n_inverted
+    if {!$reset_n_inverted} {
+        utl::error FLW 965 "[$reset_n getName] is not the complement of a reset net"
+    }
+    set reset [pin_net [$block findInst $reset_cell] $reset_pin]
+    set reset_inverted 0
+    set form_note "decode [$decode getName], decode low [$decode_n getName] through [$decode_inverter getName]"
 }
 set reset_stage [register {^u_core_reset\.stage2\$}]
 set reset_gate [$block findInst $reset_cell]
@@ -199,7 +264,7 @@ foreach iterm [$reset_gate getITerms] {
 if {!$from_stage || $reset_inverted} {
     utl::error FLW 966 "[$reset getName] is not the active-high core reset"
 }
-note "core reset [$reset getName] from $reset_cell, FRAME_CONFIG hold [$config_hold getName] ([[$hold_gate getMaster] getName]), load [$config_load getName] ([[$load_gate getMaster] getName])"
+note "core reset [$reset getName] from $reset_cell, FRAME_CONFIG in the $config_form form, $form_note"
 
 # Find the read-back of FRAME_CONFIG
 # Each response bit loads through an OR-AND gate (OA222, OA332 or the like, inverted) of
@@ -344,6 +409,10 @@ set start_gate [spare NOR2*]
 set frame_flop [spare DFFHQN*]
 set frame_gate [spare AO22*]
 set frame_inverter [spare INV*]
+if {$config_form eq "ao33"} {
+    set config_reset_gate [spare NAND2*]
+    set config_output_gate [spare NAND2*]
+}
 
 # Split the channels by side of the spares
 # The west and east channels each get a spare buffer, because the inverter alone gives the
@@ -365,7 +434,9 @@ global_route -start_incremental
 
 # Wire the new logic
 # FRAME_CONFIG[29] holds through the AO22 as INIT_BANK does, and the NOR2 with its tied input
-# inverts the write data. The read-back ORs the select with the two old terms as an OAI222
+# inverts the write data. In the AO33 form the AO22 chooses between the held value and the
+# write data by the decode, and two NAND2 take the core reset, the second with both inputs
+# joined as an inverter. The read-back ORs the select with the two old terms as an OAI222
 # would, from two OA22 and a NOR2 inverter. The distributor's copy loads the register
 # with the core reset at frame_start, and drives bit 21 of all four channels through a buffer
 # for each side.
@@ -407,7 +478,15 @@ proc connect_pins {inst connections} {
 connect_pins $config_flop [list D $config_next QN $config_n]
 connect_pins $config_inverter [list A $config_n Y $config_value]
 connect_pins $write_inverter [list A $write_29_n Y $write_29]
-connect_pins $config_gate [list A1 $config_hold A2 $config_value B1 $config_load B2 $write_29 Y $config_next]
+if {$config_form eq "ao32"} {
+    connect_pins $config_gate [list A1 $config_hold A2 $config_value B1 $config_load B2 $write_29 Y $config_next]
+} else {
+    set config_mux [new_net disable_cdf_update_mux]
+    set config_next_n [new_net disable_cdf_update_next_n]
+    connect_pins $config_gate [list A1 $decode_n A2 $config_value B1 $decode B2 $write_29 Y $config_mux]
+    connect_pins $config_reset_gate [list A $reset_n B $config_mux Y $config_next_n]
+    connect_pins $config_output_gate [list A $config_next_n B $config_next_n Y $config_next]
+}
 connect_pins $held_gate [list A1 [pin_net $read_gate_29 A1] A2 [pin_net $read_gate_29 A2] \
     B1 [pin_net $read_gate_29 B1] B2 [pin_net $read_gate_29 B2] Y $read_held_n]
 connect_pins $read_gate [list A1 $config_read_n A2 $config_n B1 $read_held_n Y $read_next_n]
