@@ -254,13 +254,28 @@ if {$config_form eq "ao32"} {
     set form_note "decode [$decode getName], decode low [$decode_n getName] through [$decode_inverter getName]"
 }
 set reset_stage [register {^u_core_reset\.stage2\$}]
-set reset_gate [$block findInst $reset_cell]
-set from_stage 0
-foreach iterm [$reset_gate getITerms] {
-    if {[$iterm isInputSignal] && [lrange [source_of [$iterm getNet]] 0 1] eq [list [plain [$reset_stage getName]] QN]} {
-        set from_stage 1
+
+# Tell whether a net comes from a register's QN through at most a few logic cells
+# The core reset chooses between the synchronizer and the pin in scan, so the synchronizer's
+# second stage reaches the reset's gate through one or two cells of that choice.
+proc reaches_register {net register depth} {
+    set found [source_of $net]
+    if {[lrange $found 0 1] eq [list [plain [$register getName]] QN]} {
+        return 1
     }
+    set inst [[ord::get_db_block] findInst [lindex $found 0]]
+    if {$depth == 0 || $inst eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"
+            && [reaches_register [$iterm getNet] $register [expr {$depth - 1}]]} {
+            return 1
+        }
+    }
+    return 0
 }
+set from_stage [reaches_register $reset $reset_stage 2]
 if {!$from_stage || $reset_inverted} {
     utl::error FLW 966 "[$reset getName] is not the active-high core reset"
 }
