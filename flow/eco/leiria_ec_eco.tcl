@@ -348,14 +348,40 @@ set frame_bank [register {^u_distributor\.init_bank\$}]
 set frame_start_register [register {^u_registers\.frame_start\$}]
 set frame_gate_old [driver [pin_net $frame_bank D]]
 expect $frame_gate_old AO32* "The load of u_distributor.init_bank"
-expect_register [pin_net $frame_gate_old A2] $frame_start_register 1 "The load term of u_distributor.init_bank"
-expect_register [pin_net $frame_gate_old A3] $config_bank 1 "The loaded value of u_distributor.init_bank"
-expect_register [pin_net $frame_gate_old B1] $frame_bank 1 "The held value of u_distributor.init_bank"
-if {[source_of [pin_net $frame_gate_old A1]] ne [source_of $reset_n]} {
+
+# Take the AO32's pins by what drives them, since synthesis may order them either way
+set frame_start ""
+set frame_loaded ""
+set frame_reset ""
+foreach pin {A1 A2 A3} {
+    set net [pin_net $frame_gate_old $pin]
+    set found [source_of $net]
+    if {$found eq [list [plain [$frame_start_register getName]] QN 1]} {
+        set frame_start $net
+    } elseif {$found eq [list [plain [$config_bank getName]] QN 1]} {
+        set frame_loaded $net
+    } elseif {$found eq [source_of $reset_n]} {
+        set frame_reset $net
+    }
+}
+if {$frame_start eq ""} {
+    utl::error FLW 963 "The load term of u_distributor.init_bank does not read u_registers.frame_start"
+}
+if {$frame_loaded eq ""} {
+    utl::error FLW 963 "The loaded value of u_distributor.init_bank is not u_registers.init_bank"
+}
+if {$frame_reset eq ""} {
     utl::error FLW 968 "u_distributor.init_bank loads without the core reset"
 }
-set frame_start [pin_net $frame_gate_old A2]
-set frame_hold [pin_net $frame_gate_old B2]
+set frame_hold ""
+foreach {pin other} {B1 B2 B2 B1} {
+    if {[source_of [pin_net $frame_gate_old $pin]] eq [list [plain [$frame_bank getName]] QN 1]} {
+        set frame_hold [pin_net $frame_gate_old $other]
+    }
+}
+if {$frame_hold eq ""} {
+    utl::error FLW 963 "The held value of u_distributor.init_bank does not come from the register"
+}
 set frame_hold_gate [logic_driver $frame_hold]
 expect $frame_hold_gate AND2* "The hold term of u_distributor.init_bank"
 set hold_sources [lsort [list [source_of [pin_net $frame_hold_gate A]] [source_of [pin_net $frame_hold_gate B]]]]
