@@ -251,6 +251,19 @@ if {$config_form eq "ao32"} {
     }
     set reset [pin_net [$block findInst $reset_cell] $reset_pin]
     set reset_inverted 0
+
+    # Collect the buffered branches of the active-high reset
+    # The new gate takes the branch nearest to it, because a load on the root's net would slow
+    # the whole reset tree behind it.
+    set reset_branches [list $reset]
+    for {set index 0} {$index < [llength $reset_branches]} {incr index} {
+        foreach iterm [[lindex $reset_branches $index] getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+                lappend reset_branches [pin_net $inst Y]
+            }
+        }
+    }
     set form_note "decode [$decode getName], decode low [$decode_n getName] through [$decode_inverter getName]"
 }
 set reset_stage [register {^u_core_reset\.stage2\$}]
@@ -533,6 +546,20 @@ connect_pins $held_gate [list A1 [pin_net $read_gate_29 A1] A2 [pin_net $read_ga
 connect_pins $read_gate [list A1 $config_read_n A2 $config_n B1 $read_held_n Y $read_next_n]
 connect_pins $read_inverter [list A $read_next_n Y $read_next]
 connect_pins $response_29 [list D $read_next]
+if {$config_form eq "ao33"} {
+    lassign [$start_gate getLocation] gate_x gate_y
+    set best_distance -1
+    foreach net [lrange $reset_branches 1 end] {
+        lassign [[driver $net] getLocation] x y
+        set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+            set best_distance $distance
+            set reset $net
+        }
+    }
+    set microns [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]
+    note "active-high reset from the branch [$reset getName], [format %.1f $microns] um from [$start_gate getName]"
+}
 connect_pins $start_gate [list A $reset B $config_n Y $frame_start_value]
 connect_pins $frame_flop [list D $frame_next QN $frame_n]
 connect_pins $frame_gate [list A1 $frame_start A2 $frame_start_value B1 $frame_hold B2 $frame_value Y $frame_next]
