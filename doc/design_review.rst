@@ -10,7 +10,10 @@ found three more (A to C), and the testbenches and checks found two more
 (D and E). A read of the repository before closure found five more (F1 to
 F5); F1 reopens D, whose first fix put a rule on the master that AHB-Lite
 does not allow. The review of the late ECO on the signed-off layouts found
-six more (G1 to G6).
+six more (G1 to G6). The review of release 1.1's clock plan (engine gates
+held at the root, gates on the top's reset-enabled registers, the engine's
+hold budget from the top's launch) found three more (H1 to H3), and the
+review of the top SRAMs' clock gates two more (H4 and H5).
 
 .. list-table::
    :header-rows: 1
@@ -399,3 +402,67 @@ six more (G1 to G6).
        ``signoff/pending`` with its best figure and cause.
      - ``signoff run --release`` on the frozen engine (run leiria_ec_09),
        and on all four configurations in release 1.0 (run leiria_ec_10)
+   * - H1
+     - The plan put the engine gates at "the centre of the strip" and held
+       them there. Worked from the plan's widths, the strip's centre
+       (118.1, 157.95 um) falls inside a store SRAM for every distributor
+       width that fits, so the gates would either overlap the macro or be
+       legalized into the store's logic column, with spans of 146 and
+       97 um to the engines instead of four equal ones.
+     - medium
+     - The plan now names the root: the 8 um gap between the two store
+       pairs on the strip's centre line (x = 100.4 um), where the placement
+       script places the four gates in adjacent rows before the tree is
+       built, and the tree stage holds them. The tree builder buffers each
+       gated span and balances it against the engine's insertion delay.
+     - the clock-root rule of the top's floorplan check, now judged on the
+       routed DEF too (each gate within 25 um of the strip centre), in
+       ``make top-check-floorplan`` and ``make eco-top-check-floorplan``
+   * - H2
+     - The engine's new hold budget (15 ps on data inputs, 10 ps on
+       ``rst_n``, plus 12.5 ps of driving cell) came from release 1.0's
+       tree, with 5.6 and 2.0 ps to spare. Holding the gates at the root
+       and gating about 600 more top registers rebuilds the top's tree, so
+       a launch leaf 3 ps earlier would leave ``rst_n`` 1 ps short in flat
+       timing, after the engine is signed off against the budget.
+     - medium
+     - The arrivals are measured again on the rebuilt tree of release 1.1
+       (``make boundary-budget``), with the 5% early derate: at FF
+       32.9 ps (``sym_``), 38.0 ps (``ld_``), 45.8 ps (``sv_req``),
+       41.0 ps (``bs_ready``) and 35.6 ps (``rst_n``), so the smallest
+       margin is 5.4 ps and that of ``rst_n`` 13.1 ps. The budget stays,
+       and flat timing at SS and FF checks every boundary path.
+     - ``make boundary-budget`` and ``make flat-timing`` on the ECO
+       database of release 1.1
+   * - H3
+     - The plan gave the data inputs' margin as 5.6 ps against an arrival
+       it called 33 ps, which with the 15 ps budget and 12.5 ps of driving
+       cell leaves 5.5 ps.
+     - low
+     - The plan gives the measured arrival, 33.1 ps.
+     - the boundary-budget report, which prints each arrival
+   * - H4
+     - The plan gave the SRAM gates' saving as part of "the 28.9 mW idle
+       figure", which holds the macros. The idle target counts standard
+       cells alone, so on the target's own figure the gates save nothing
+       and add eight gate clock pins that toggle every cycle.
+     - medium
+     - The plan now says that the gates save block power (22.4 mW of
+       macro power in release 1.0's idle window, an estimate) and that
+       the idle target rests on the register gates. Idle power is
+       measured on standard cells alone, as before.
+     - ``make idle-power`` and ``make power-breakdown`` on release 1.1's
+       ECO database
+   * - H5
+     - No test shows that a macro's gate ever closes. With ``ce``
+       replaced by a constant 1 in a wrapper, every macro is clocked every
+       cycle as in release 1.0, and since the design reads a macro's data
+       only in the cycle after a read, every bench run still passes.
+     - low
+     - An own check counts the rising edges on each macro's clock pin in
+       the idle window of the idle-power run and fails on any edge or
+       unknown value. On release 1.0's activity it fails with 4,000
+       edges on each of the eight top macros.
+     - ``make sram-idle-clock`` after ``make idle-power``, in the sign-off
+       run's own checks on the frozen and ECO layouts, and
+       ``make test-sram-idle-clock``

@@ -478,10 +478,14 @@ Clock
 ``clk`` enters through the south channel to a root at the centre of the
 strip, where the four engine clock gates sit. Each gated clock runs to its
 engine's clock pin in the middle of the port edge, so each engine's tree
-starts at the root and a stopped engine stops all of it. The gates are
-placed at the root before the tree is built and are held there to the end
-of the layout, because the tree builder would otherwise move each gate out
-to its engine and leave the long span to the engine ungated. Each engine
+starts at the root and a stopped engine stops all of it. The root is the
+8 um gap between the two store pairs, on the strip's centre line, where
+the four gates stand in adjacent rows (x = 100.4 um, y = 157.4 to
+158.8 um). The gates are placed there before the tree is built and are
+held there to the end of the layout, because the tree builder would
+otherwise move each gate out to its engine and leave the long span to the
+engine ungated. The tree builder buffers each gated span and balances it
+against the engine's insertion delay from the engine's timing view. Each engine
 builds its own tree inside the partition, and the top's tree serves its own
 flops and macros. ``hclk`` enters from the north and serves only the slave.
 
@@ -492,6 +496,22 @@ flags, counters and pointers that move every cycle) and smaller sets stay on
 ungated leaves. The idle figure then comes mostly from the ungated part of
 the top's tree, the ungated registers and the top's gates, as the power
 breakdown shows (``make power-breakdown``).
+
+Each SRAM of the top (the store's four ``fakeram7_256x256`` and the
+staging buffers' four ``fakeram_256x64``) takes its clock through a clock
+gate of its own in its wrapper, enabled by the macro's ``ce``, so a macro
+sees a clock edge only in a cycle in which it is read or written. The
+macro draws its clock power at every edge whether ``ce`` is set or not,
+and in release 1.0 the eight macros drew 22.4 mW in the idle window, as
+much as under the workload (estimates from typical-only views). The idle
+target counts standard cells alone, so the gates save block power and
+leave that target to the register gates above. The
+gate's test enable is joined to ``scan_en`` by the layout, as for every
+other clock gate. The layout hangs each gate's clock pin on the top's
+register tree, and the gate drives the macro's clock pin alone. A macro's
+read data stay as they were after a cycle without access, where the
+model makes them unknown, and the design reads them only in the cycle
+after a read.
 
 Power grid
 ~~~~~~~~~~
@@ -551,9 +571,10 @@ covers the long wires of the 256-bit buses across the strip. Flat timing
 across both levels checks the whole path.
 
 For hold, the engine's constraints count its inputs from the top's real
-launch rather than from 0 ps. Flat timing of release 1.0 at FF gave every
-data input (``sym_``, ``ld_``, ``sv_req``, ``bs_ready``) at least 33 ps
-after the engine's mean register clock arrival, and ``rst_n`` 24.5 ps. That
+launch rather than from 0 ps. Flat timing of release 1.0 at FF, with the
+5% early derate, gave every data input (``sym_``, ``ld_``, ``sv_req``,
+``bs_ready``) at least 33.1 ps after the engine's mean register clock
+arrival, and ``rst_n`` 24.5 ps. That
 is a top register's clock-to-output of 36 to 47 ps on a leaf clocked 11 to
 22 ps before the engine's mean, plus the top's cells and the channel's wire
 (``make boundary-budget``). The engine's driving cell adds about 12.5 ps to
@@ -571,7 +592,9 @@ inputs                     -min (ps)  margin under the measured arrival
 
 The margin covers changes of the top's layout, and flat timing at SS and FF
 checks the whole path, so a top that launches earlier shows as a flat hold
-miss.
+miss. On the rebuilt tree of release 1.1 the earliest arrivals at FF are
+32.9 ps (``sym_``), 38.0 ps (``ld_``), 45.8 ps (``sv_req``), 41.0 ps
+(``bs_ready``) and 35.6 ps (``rst_n``), which leaves 5.4 ps or more.
 
 The top's own ports carry the budgets of the chip: 450 ps of input and
 output delay on ``sym_``, 500 ps on ``m_axis_`` outputs and on

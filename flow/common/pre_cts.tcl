@@ -19,6 +19,17 @@ foreach inst [$block getInsts] {
     if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
         utl::error FLW 971 "Macro [$inst getName] has no clock on $::env(CLOCK_MACRO_PIN)"
     }
+
+    # Leave a macro behind a clock gate of its own on that gate
+    set gated 0
+    foreach iterm [[$pin getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            set gated 1
+        }
+    }
+    if {$gated} {
+        continue
+    }
     lappend ::detached_clock_pins [list [$inst getName] [[$pin getNet] getName]]
     $pin disconnect
 }
