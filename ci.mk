@@ -43,7 +43,7 @@ signoff-function:
 # Every step, with a count of passes and failures
 CI_STEPS ?= model-test cases-check docs-check signoff-function eco-function test-eco-tree ci test-check-floorplan \
 	top-early test-check-top-floorplan reset-sim test-reset-sim scan-sim test-scan-sim test-lef-check test-hold-buffers \
-	test-power-breakdown
+	test-sram-idle-clock test-power-breakdown
 
 .PHONY: ci-all
 ci-all:
@@ -53,7 +53,7 @@ ci-all:
 # The engine runs first, because the top's levels check reads its report, and each ECO after
 # the level that it starts from. SIGNOFF_RELEASE=1 judges the release bars, which compare the
 # figures with those recorded by an earlier run with SIGNOFF_RECORD=1.
-SIGNOFF_OWN_CHECKS ?= check-floorplan top-check-floorplan slvt-share idle-power flat-timing hold-buffers \
+SIGNOFF_OWN_CHECKS ?= check-floorplan top-check-floorplan slvt-share idle-power sram-idle-clock flat-timing hold-buffers \
 	reset-sim reset-sim-netlist scan-sim top-equiv test-top-equiv eco-engine-equiv eco-top-equiv eco-targets views lef-check
 
 .PHONY: signoff

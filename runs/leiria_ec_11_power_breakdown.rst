@@ -61,6 +61,22 @@ the 4,000 cycles, on every macro) and draw 22.44 mW, as much as under the
 workload (22.45 mW). The engines' sixteen SRAMs see no clock edge and keep
 their 0.129 mW of leakage each.
 
+Each macro draws the same power in both windows, by kind:
+
+=================================  =====  ========  ==========  ========  ============  ========
+SRAM (estimate)                    Count  Leakage   Clock pin,  Idle      Workload      Rising
+                                          (mW)      idle (mW)   (mW)      (mW)          edges,
+                                                                                        idle
+=================================  =====  ========  ==========  ========  ============  ========
+Store, ``fakeram7_256x256``            4     0.129       2.677     2.806         2.806     4,000
+Staging, ``fakeram_256x64``            4     0.129       2.677     2.806         2.808     4,000
+Engine bank, ``fakeram_256x128``      16     0.129       0.000     0.129  2.91 to 3.01         0
+=================================  =====  ========  ==========  ========  ============  ========
+
+The clocks of the store and the staging buffers keep running while their
+units are idle, because each macro hangs on a leaf of the ungated register
+tree. The engines' macros stop with their engine's clock.
+
 Ungated registers of the top
 ----------------------------
 

@@ -16,6 +16,8 @@ help-targets:
 	@echo "  idle-power            idle standard-cell power of the block against its workload, at most $(TARGETS_IDLE_LIMIT)%"
 	@echo "  idle-power-engine     the same on the engine alone, with its own testbench"
 	@echo "  flat-timing           setup at slow, hold at slow and fast, both modes, top and engines flat"
+	@echo "  sram-idle-clock       no SRAM clock edge in the idle window, after idle-power"
+	@echo "  test-sram-idle-clock  the SRAM clock count on wrong inputs, which must fail"
 	@echo "  hold-buffers          hold buffers of each level, at most $(TARGETS_HOLD_ENGINE_LIMIT) in the engine and $(TARGETS_HOLD_TOP_LIMIT) at the top"
 	@echo "  targets               the three checks at the block"
 	@echo "  test-targets          each check on a wrong input, which must fail"
@@ -116,6 +118,16 @@ slvt-share:
 .PHONY: test-slvt-share
 test-slvt-share:
 	tests/slvt_share/run.sh
+
+# SRAM clocks in the idle window
+# The activity is the idle-power check's, so run that check first.
+.PHONY: sram-idle-clock
+sram-idle-clock:
+	python3 scripts/sram_idle_clock.py --saif $(TARGETS_BUILD)/idle_power_block/idle.saif --macros 24
+
+.PHONY: test-sram-idle-clock
+test-sram-idle-clock:
+	tests/sram_idle_clock/run.sh
 
 # Hold buffers
 .PHONY: hold-buffers
