@@ -147,130 +147,7 @@ proc fanin_registers {net depth} {
     return [lsort -unique $found]
 }
 
-# Find the core reset and FRAME_CONFIG's write decode
-# FRAME_CONFIG's fields take one of two forms. In the first, each loads through an AO32 whose
-# hold and load terms come from an AND2 and a NOR2 that share the write decode, in either
-# polarity, with the core reset (low active) on the AND2 and the active-high reset on the NOR2.
-# In the second, each loads through an AO33 of the core reset, the decode low and the held
-# value, ORed with the core reset, the decode and the write data.
-set config_bank [register {^u_registers\.init_bank\$}]
-set write_28 [register {^u_registers\.wdata\[28\]\$}]
-set bank_gate [driver [pin_net $config_bank D]]
-set config_form [expr {[string match AO33* [[$bank_gate getMaster] getName]] ? "ao33" : "ao32"}]
-if {$config_form eq "ao32"} {
-    expect $bank_gate AO32* "The load of u_registers.init_bank"
-    expect_register [pin_net $bank_gate A2] $config_bank 1 "The hold input of u_registers.init_bank"
-    expect_register [pin_net $bank_gate A3] $config_bank 1 "The hold input of u_registers.init_bank"
-    expect_register [pin_net $bank_gate B1] $write_28 1 "The write data of u_registers.init_bank"
-    set config_hold [pin_net $bank_gate A1]
-    set config_load [pin_net $bank_gate B2]
-    set hold_gate [logic_driver $config_hold]
-    set load_gate [logic_driver $config_load]
-    if {[string match AND2* [[$hold_gate getMaster] getName]]} {
-        expect $load_gate NOR2* "The load term of FRAME_CONFIG, with an AND2 hold term,"
-        set and_gate $hold_gate
-        set nor_gate $load_gate
-    } else {
-        expect $hold_gate NOR2* "The hold term of FRAME_CONFIG"
-        expect $load_gate AND2* "The load term of FRAME_CONFIG, with a NOR2 hold term,"
-        set and_gate $load_gate
-        set nor_gate $hold_gate
-    }
-    set decode ""
-    foreach and_pin {A B} {
-        foreach nor_pin {A B} {
-            if {[pin_net $and_gate $and_pin] eq [pin_net $nor_gate $nor_pin]} {
-                set decode [pin_net $and_gate $and_pin]
-                set reset_n [pin_net $and_gate [expr {$and_pin eq "A" ? "B" : "A"}]]
-                set reset [pin_net $nor_gate [expr {$nor_pin eq "A" ? "B" : "A"}]]
-            }
-        }
-    }
-    if {$decode eq ""} {
-        utl::error FLW 964 "The hold and load terms of FRAME_CONFIG share no decode"
-    }
-    lassign [source_of $reset] reset_cell reset_pin reset_inverted
-    if {[source_of $reset_n] ne [list $reset_cell $reset_pin [expr {!$reset_inverted}]]} {
-        utl::error FLW 965 "[$reset_n getName] is not the complement of [$reset getName]"
-    }
-    set form_note "hold [$config_hold getName] ([[$hold_gate getMaster] getName]), load [$config_load getName] ([[$load_gate getMaster] getName])"
-} else {
-    # Sort the AO33's two terms into the hold term and the load term
-    set terms [dict create]
-    foreach letter {A B} {
-        dict set terms $letter [lmap pin {1 2 3} {pin_net $bank_gate $letter$pin}]
-    }
-    set hold_term ""
-    set load_term ""
-    dict for {letter nets} $terms {
-        foreach net $nets {
-            if {[source_of $net] eq [list [plain [$config_bank getName]] QN 1]} {
-                set hold_term $nets
-                set held $net
-            }
-            if {[source_of $net] eq [list [plain [$write_28 getName]] QN 1]} {
-                set load_term $nets
-                set written $net
-            }
-        }
-    }
-    if {$hold_term eq "" || $load_term eq "" || $hold_term eq $load_term} {
-        utl::error FLW 962 "The hold term of FRAME_CONFIG: [$bank_gate getName] has no term of the held value and another of the write data"
-    }
-
-    # Take the core reset as the net of both terms, and the decode as the rest
-    set reset_n ""
-    foreach net $hold_term {
-        if {$net ne $held && [lsearch -exact $load_term $net] >= 0} {
-            set reset_n $net
-        }
-    }
-    if {$reset_n eq ""} {
-        utl::error FLW 964 "The hold and load terms of FRAME_CONFIG share no core reset"
-    }
-    foreach net $hold_term {
-        if {$net ne $held && $net ne $reset_n} {
-            set decode_n $net
-        }
-    }
-    foreach net $load_term {
-        if {$net ne $written && $net ne $reset_n} {
-            set decode $net
-        }
-    }
-    set decode_inverter [logic_driver $decode_n]
-    expect $decode_inverter INV* "The hold term of FRAME_CONFIG, the write decode low,"
-    if {[source_of [pin_net $decode_inverter A]] ne [source_of $decode]} {
-        utl::error FLW 962 "The hold term of FRAME_CONFIG reads [$decode_n getName], which is not the complement of the write decode [$decode getName]"
-    }
-
-    # Find the active-high reset behind the core reset
-    lassign [source_of $reset_n] reset_cell reset_pin reset_n_inverted
-    if {!$reset_n_inverted} {
-        utl::error FLW 965 "[$reset_n getName] is not the complement of a reset net"
-    }
-    set reset [pin_net [$block findInst $reset_cell] $reset_pin]
-    set reset_inverted 0
-
-    # Collect the buffered branches of the active-high reset
-    # The new gate takes the branch nearest to it, because a load on the root's net would slow
-    # the whole reset tree behind it.
-    set reset_branches [list $reset]
-    for {set index 0} {$index < [llength $reset_branches]} {incr index} {
-        foreach iterm [[lindex $reset_branches $index] getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-                lappend reset_branches [pin_net $inst Y]
-            }
-        }
-    }
-    set form_note "decode [$decode getName], decode low [$decode_n getName] through [$decode_inverter getName]"
-}
-set reset_stage [register {^u_core_reset\.stage2\$}]
-
 # Tell whether a net comes from a register's QN through at most a few logic cells
-# The core reset chooses between the synchronizer and the pin in scan, so the synchronizer's
-# second stage reaches the reset's gate through one or two cells of that choice.
 proc reaches_register {net register depth} {
     set found [source_of $net]
     if {[lrange $found 0 1] eq [list [plain [$register getName]] QN]} {
@@ -288,11 +165,65 @@ proc reaches_register {net register depth} {
     }
     return 0
 }
-set from_stage [reaches_register $reset $reset_stage 2]
-if {!$from_stage || $reset_inverted} {
-    utl::error FLW 966 "[$reset getName] is not the active-high core reset"
+
+# Sort the inputs of a load gate by what drives them
+# Returns the pins that take a register's value (QN through an odd number of inverters), by
+# register, and the letter of each pin's term.
+proc load_pins {gate registers} {
+    set found [dict create]
+    foreach iterm [$gate getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set pin [[$iterm getMTerm] getName]
+        set source [source_of [$iterm getNet]]
+        foreach register $registers {
+            if {$source eq [list [plain [$register getName]] QN 1]} {
+                dict lappend found [plain [$register getName]] $pin
+            }
+        }
+    }
+    return $found
 }
-note "core reset [$reset getName] from $reset_cell, FRAME_CONFIG in the $config_form form, $form_note"
+
+# Find FRAME_CONFIG's load gate
+# Each field of FRAME_CONFIG loads through an AND-OR gate (AO32, AO33 or the like) with one term
+# of the field's own value and one of the write data. The term's other inputs are the core reset
+# and the write decode, in whatever form synthesis gave them, so the new bit takes a copy of
+# INIT_BANK's gate with its own value and write data in their place.
+set config_bank [register {^u_registers\.init_bank\$}]
+set write_28 [register {^u_registers\.wdata\[28\]\$}]
+set bank_gate [driver [pin_net $config_bank D]]
+expect $bank_gate AO* "The load of u_registers.init_bank"
+set bank_pins [load_pins $bank_gate [list $config_bank $write_28]]
+if {![dict exists $bank_pins [plain [$config_bank getName]]]} {
+    utl::error FLW 962 "The hold term of FRAME_CONFIG: [$bank_gate getName] takes no value of u_registers.init_bank"
+}
+if {![dict exists $bank_pins [plain [$write_28 getName]]]} {
+    utl::error FLW 962 "The load term of FRAME_CONFIG: [$bank_gate getName] takes no write data of bit 28"
+}
+set config_held_pins [dict get $bank_pins [plain [$config_bank getName]]]
+set config_written_pins [dict get $bank_pins [plain [$write_28 getName]]]
+set held_letters [lsort -unique [lmap pin $config_held_pins {string index $pin 0}]]
+set written_letters [lsort -unique [lmap pin $config_written_pins {string index $pin 0}]]
+if {[llength $held_letters] != 1 || [llength $written_letters] != 1 || $held_letters eq $written_letters} {
+    utl::error FLW 962 "The hold term of FRAME_CONFIG: [$bank_gate getName] does not hold the value and the write data in terms of their own"
+}
+
+# Check that the load reads the core reset
+set reset_stage [register {^u_core_reset\.stage2\$}]
+set from_stage 0
+foreach iterm [$bank_gate getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && $pin ni $config_held_pins && $pin ni $config_written_pins
+        && [reaches_register [$iterm getNet] $reset_stage 4]} {
+        set from_stage 1
+    }
+}
+if {!$from_stage} {
+    utl::error FLW 966 "FRAME_CONFIG loads without the core reset"
+}
+note "FRAME_CONFIG loads through [$bank_gate getName] ([[$bank_gate getMaster] getName]), value on $config_held_pins, write data on $config_written_pins"
 
 # Find the read-back of FRAME_CONFIG
 # Each response bit loads through an OR-AND gate (OA222, OA332 or the like, inverted) of
@@ -355,54 +286,42 @@ if {[source_of [read_select $read_gate_29 $response_29 "The held bit 29"]] ne [s
 note "FRAME_CONFIG read select (low) [$config_read_n getName], bit 28 read-back [$read_gate_28 getName] ([[$read_gate_28 getMaster] getName]), bit 29 read-back [$read_gate_29 getName]"
 
 # Find the frame's copy of INIT_BANK in the distributor
-# It loads the register at frame_start through an AO32 with the core reset, and holds
-# through an AND2 of the core reset and frame_start low.
+# It loads INIT_BANK at frame_start through an AND-OR gate with the core reset, and holds
+# otherwise. The frame's copy of the new bit takes a copy of that gate in the same way.
 set frame_bank [register {^u_distributor\.init_bank\$}]
 set frame_start_register [register {^u_registers\.frame_start\$}]
 set frame_gate_old [driver [pin_net $frame_bank D]]
-expect $frame_gate_old AO32* "The load of u_distributor.init_bank"
-
-# Take the AO32's pins by what drives them, since synthesis may order them either way
-set frame_start ""
-set frame_loaded ""
-set frame_reset ""
-foreach pin {A1 A2 A3} {
-    set net [pin_net $frame_gate_old $pin]
-    set found [source_of $net]
-    if {$found eq [list [plain [$frame_start_register getName]] QN 1]} {
-        set frame_start $net
-    } elseif {$found eq [list [plain [$config_bank getName]] QN 1]} {
-        set frame_loaded $net
-    } elseif {$found eq [source_of $reset_n]} {
-        set frame_reset $net
-    }
-}
-if {$frame_start eq ""} {
-    utl::error FLW 963 "The load term of u_distributor.init_bank does not read u_registers.frame_start"
-}
-if {$frame_loaded eq ""} {
+expect $frame_gate_old AO* "The load of u_distributor.init_bank"
+set frame_pins [load_pins $frame_gate_old [list $config_bank $frame_bank]]
+if {![dict exists $frame_pins [plain [$config_bank getName]]]} {
     utl::error FLW 963 "The loaded value of u_distributor.init_bank is not u_registers.init_bank"
 }
-if {$frame_reset eq ""} {
-    utl::error FLW 968 "u_distributor.init_bank loads without the core reset"
-}
-set frame_hold ""
-foreach {pin other} {B1 B2 B2 B1} {
-    if {[source_of [pin_net $frame_gate_old $pin]] eq [list [plain [$frame_bank getName]] QN 1]} {
-        set frame_hold [pin_net $frame_gate_old $other]
-    }
-}
-if {$frame_hold eq ""} {
+if {![dict exists $frame_pins [plain [$frame_bank getName]]]} {
     utl::error FLW 963 "The held value of u_distributor.init_bank does not come from the register"
 }
-set frame_hold_gate [logic_driver $frame_hold]
-expect $frame_hold_gate AND2* "The hold term of u_distributor.init_bank"
-set hold_sources [lsort [list [source_of [pin_net $frame_hold_gate A]] [source_of [pin_net $frame_hold_gate B]]]]
-set expected [lsort [list [source_of $reset_n] [list [plain [$frame_start_register getName]] QN 0]]]
-if {$hold_sources ne $expected} {
-    utl::error FLW 969 "The hold term of u_distributor.init_bank is not the core reset AND frame_start low"
+set frame_loaded_pins [dict get $frame_pins [plain [$config_bank getName]]]
+set frame_held_pins [dict get $frame_pins [plain [$frame_bank getName]]]
+set frame_start_found 0
+set frame_reset_found 0
+foreach iterm [$frame_gate_old getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || $pin in $frame_loaded_pins || $pin in $frame_held_pins} {
+        continue
+    }
+    if {[reaches_register [$iterm getNet] $frame_start_register 3]} {
+        set frame_start_found 1
+    }
+    if {[reaches_register [$iterm getNet] $reset_stage 4]} {
+        set frame_reset_found 1
+    }
 }
-note "frame_start [$frame_start getName], distributor hold [$frame_hold getName]"
+if {!$frame_start_found} {
+    utl::error FLW 963 "The load term of u_distributor.init_bank does not read u_registers.frame_start"
+}
+if {!$frame_reset_found} {
+    utl::error FLW 968 "u_distributor.init_bank loads without the core reset"
+}
+note "frame copy loads through [$frame_gate_old getName] ([[$frame_gate_old getMaster] getName]), INIT_BANK on $frame_loaded_pins, held value on $frame_held_pins"
 
 # Find bit 21 of each engine boundary register
 # Each loads the FIFO head's bit 21 behind its clock gate, so its D pin takes the frame's copy
@@ -453,20 +372,13 @@ proc spare {pattern} {
     utl::error FLW 973 "No free spare $pattern is left"
 }
 set config_flop [spare DFFHQN*]
-set config_gate [spare AO22*]
 set config_inverter [spare INV*]
 set write_inverter [spare NOR2*]
 set held_gate [spare OA22*]
 set read_gate [spare OA22*]
 set read_inverter [spare NOR2*]
-set start_gate [spare NOR2*]
 set frame_flop [spare DFFHQN*]
-set frame_gate [spare AO22*]
 set frame_inverter [spare INV*]
-if {$config_form eq "ao33"} {
-    set config_reset_gate [spare NAND2*]
-    set config_output_gate [spare NAND2*]
-}
 
 # Split the channels by side of the spares
 # The west and east channels each get a spare buffer, because the inverter alone gives the
@@ -483,17 +395,43 @@ foreach side [lsort [dict keys $sides]] {
 }
 note "spares: [join $used {, }]"
 
+# Place copies of the two load gates beside the spares
+# Only the copies move in the legalization, because every other cell is locked for it.
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        lappend locked $inst
+    }
+}
+proc copy_gate {gate name near} {
+    set inst [odb::dbInst_create [ord::get_db_block] [$gate getMaster] $name]
+    lassign [$near getLocation] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+set config_gate [copy_gate $bank_gate disable_cdf_update_load $config_flop]
+set frame_gate [copy_gate $frame_gate_old frame_disable_cdf_update_load $frame_flop]
+foreach inst $locked {
+    $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+filler_placement $::env(FILL_CELLS)
+note "copied [$bank_gate getName] to [$config_gate getName] and [$frame_gate_old getName] to [$frame_gate getName]"
+
 # Start the routing session of the edits
 global_route -start_incremental
 
 # Wire the new logic
-# FRAME_CONFIG[29] holds through the AO22 as INIT_BANK does, and the NOR2 with its tied input
-# inverts the write data. In the AO33 form the AO22 chooses between the held value and the
-# write data by the decode, and two NAND2 take the core reset, the second with both inputs
-# joined as an inverter. The read-back ORs the select with the two old terms as an OAI222
-# would, from two OA22 and a NOR2 inverter. The distributor's copy loads the register
-# with the core reset at frame_start, and drives bit 21 of all four channels through a buffer
-# for each side.
+# FRAME_CONFIG[29] loads through the copy of INIT_BANK's gate, with the flop's value and the
+# write data of bit 29 in place of bit 28's, and the NOR2 with its tied input inverts the write
+# data. The read-back ORs the select with the two old terms as an OAI222 would, from two OA22
+# and a NOR2 inverter. The distributor's copy loads through the copy of its gate for INIT_BANK,
+# and drives bit 21 of all four channels through a buffer for each side.
 set changed {}
 proc new_net {name} {
     set net [odb::dbNet_create [ord::get_db_block] $name]
@@ -507,7 +445,6 @@ set write_29 [new_net disable_cdf_update_wdata]
 set read_held_n [new_net disable_cdf_update_held_n]
 set read_next_n [new_net disable_cdf_update_read_n]
 set read_next [new_net disable_cdf_update_read]
-set frame_start_value [new_net frame_disable_cdf_update_start]
 set frame_next [new_net frame_disable_cdf_update_next]
 set frame_n [new_net frame_disable_cdf_update_n]
 set frame_value [new_net frame_disable_cdf_update]
@@ -532,37 +469,42 @@ proc connect_pins {inst connections} {
 connect_pins $config_flop [list D $config_next QN $config_n]
 connect_pins $config_inverter [list A $config_n Y $config_value]
 connect_pins $write_inverter [list A $write_29_n Y $write_29]
-if {$config_form eq "ao32"} {
-    connect_pins $config_gate [list A1 $config_hold A2 $config_value B1 $config_load B2 $write_29 Y $config_next]
-} else {
-    set config_mux [new_net disable_cdf_update_mux]
-    set config_next_n [new_net disable_cdf_update_next_n]
-    connect_pins $config_gate [list A1 $decode_n A2 $config_value B1 $decode B2 $write_29 Y $config_mux]
-    connect_pins $config_reset_gate [list A $reset_n B $config_mux Y $config_next_n]
-    connect_pins $config_output_gate [list A $config_next_n B $config_next_n Y $config_next]
+
+# Connect a copied gate as its original, with some pins on new nets
+proc connect_copy {copy original replaced output} {
+    set connections {}
+    foreach iterm [$original getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend connections $pin [expr {[dict exists $replaced $pin] ? [dict get $replaced $pin] : [$iterm getNet]}]
+        } elseif {[$iterm isOutputSignal]} {
+            lappend connections $pin $output
+        }
+    }
+    connect_pins $copy $connections
 }
+set replaced [dict create]
+foreach pin $config_held_pins {
+    dict set replaced $pin $config_value
+}
+foreach pin $config_written_pins {
+    dict set replaced $pin $write_29
+}
+connect_copy $config_gate $bank_gate $replaced $config_next
 connect_pins $held_gate [list A1 [pin_net $read_gate_29 A1] A2 [pin_net $read_gate_29 A2] \
     B1 [pin_net $read_gate_29 B1] B2 [pin_net $read_gate_29 B2] Y $read_held_n]
 connect_pins $read_gate [list A1 $config_read_n A2 $config_n B1 $read_held_n Y $read_next_n]
 connect_pins $read_inverter [list A $read_next_n Y $read_next]
 connect_pins $response_29 [list D $read_next]
-if {$config_form eq "ao33"} {
-    lassign [$start_gate getLocation] gate_x gate_y
-    set best_distance -1
-    foreach net [lrange $reset_branches 1 end] {
-        lassign [[driver $net] getLocation] x y
-        set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
-        if {$best_distance < 0 || $distance < $best_distance} {
-            set best_distance $distance
-            set reset $net
-        }
-    }
-    set microns [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]
-    note "active-high reset from the branch [$reset getName], [format %.1f $microns] um from [$start_gate getName]"
-}
-connect_pins $start_gate [list A $reset B $config_n Y $frame_start_value]
 connect_pins $frame_flop [list D $frame_next QN $frame_n]
-connect_pins $frame_gate [list A1 $frame_start A2 $frame_start_value B1 $frame_hold B2 $frame_value Y $frame_next]
+set replaced [dict create]
+foreach pin $frame_loaded_pins {
+    dict set replaced $pin $config_value
+}
+foreach pin $frame_held_pins {
+    dict set replaced $pin $frame_value
+}
+connect_copy $frame_gate $frame_gate_old $replaced $frame_next
 connect_pins $frame_inverter [list A $frame_n Y $frame_value]
 dict for {side loads} $sides {
     set side_value [new_net frame_disable_cdf_update_$side]

@@ -19,9 +19,9 @@ proc logic_driver {net} {
 }
 
 # Change FRAME_CONFIG's hold term
-# The cell keeps its pins, so only the logic differs from the frozen top. In the AO32 form the
-# hold term's gate becomes an OR2. In the AO33 form the inverter of the write decode, the input
-# inverter of one term alone that no register drives, becomes a buffer.
+# The inverter that gives INIT_BANK's load gate the register's value becomes a buffer, so the
+# hold term takes the complement. The cell keeps its pins, so only the logic differs from the
+# frozen top.
 foreach inst [$block getInsts] {
     if {[string match {u_registers.init_bank$*} [string map {\\ {}} [$inst getName]]]} {
         set bank $inst
@@ -32,30 +32,20 @@ foreach iterm [[[$bank findITerm D] getNet] getITerms] {
         set bank_gate [$iterm getInst]
     }
 }
-if {[string match AO33* [[$bank_gate getMaster] getName]]} {
-    set hold_gate ""
-    set term_a [lmap pin {A1 A2 A3} {[$bank_gate findITerm $pin] getNet}]
-    set term_b [lmap pin {B1 B2 B3} {[$bank_gate findITerm $pin] getNet}]
-    foreach net [concat $term_a $term_b] {
-        if {[lsearch -exact $term_a $net] >= 0 && [lsearch -exact $term_b $net] >= 0} {
-            continue
-        }
-        set gate [logic_driver $net]
-        set source [[logic_driver [[$gate findITerm A] getNet]] getMaster]
-        if {[string match INV* [[$gate getMaster] getName]] && ![string match SDF* [$source getName]]
-            && ![string match DFF* [$source getName]]} {
-            set hold_gate $gate
-        }
+set hold_gate ""
+foreach iterm [$bank_gate getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
     }
-    if {$hold_gate eq ""} {
-        error "no inverter of the write decode at [$bank_gate getName]"
+    set gate [logic_driver [$iterm getNet]]
+    if {[string match INV* [[$gate getMaster] getName]] && [logic_driver [[$gate findITerm A] getNet]] eq $bank} {
+        set hold_gate $gate
     }
-    set was [[$hold_gate getMaster] getName]
-    $hold_gate swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-} else {
-    set hold_gate [logic_driver [[$bank_gate findITerm A1] getNet]]
-    set was [[$hold_gate getMaster] getName]
-    $hold_gate swapMaster [[ord::get_db] findMaster OR2x2_ASAP7_75t_R]
 }
+if {$hold_gate eq ""} {
+    error "no inverter of u_registers.init_bank's value at [$bank_gate getName]"
+}
+set was [[$hold_gate getMaster] getName]
+$hold_gate swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 puts "mutant: [$hold_gate getName] changed from $was to [[$hold_gate getMaster] getName]"
 write_db $::env(ECO_MUTANT_DB)
