@@ -578,7 +578,7 @@ arrival, and ``rst_n`` 24.5 ps. That
 is a top register's clock-to-output of 36 to 47 ps on a leaf clocked 11 to
 22 ps before the engine's mean, plus the top's cells and the channel's wire
 (``make boundary-budget``). The engine's driving cell adds about 12.5 ps to
-its input delay, so the minimum input delay is:
+its input delay, so the minimum input delay, in both modes, is:
 
 ========================== ========== =====================================
 inputs                     -min (ps)  margin under the measured arrival

@@ -27,29 +27,34 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set budget 6000
 
+# Earliest inputs from the top's launch
+# The top's registers launch these inputs in shift as in the functional mode.
+set earliest 15
+set earliest_reset 10
+
 # Reset
 set_input_delay {*}$outside -max $budget [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}$outside -min $earliest_reset [get_ports rst_n]
 
 # Symbol words
 set_input_delay {*}$outside -max $budget [get_ports {sym_valid sym_data[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {sym_valid sym_data[*]}]
+set_input_delay {*}$outside -min $earliest [get_ports {sym_valid sym_data[*]}]
 set_output_delay {*}$outside -max $budget [get_ports sym_ready]
 set_output_delay {*}$outside -min 0 [get_ports sym_ready]
 
 # Context load
 set_input_delay {*}$outside -max $budget [get_ports {ld_valid ld_row[*] ld_data[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {ld_valid ld_row[*] ld_data[*]}]
+set_input_delay {*}$outside -min $earliest [get_ports {ld_valid ld_row[*] ld_data[*]}]
 
 # Context save
 set_input_delay {*}$outside -max $budget [get_ports sv_req]
-set_input_delay {*}$outside -min 0 [get_ports sv_req]
+set_input_delay {*}$outside -min $earliest [get_ports sv_req]
 set_output_delay {*}$outside -max $budget [get_ports {sv_valid sv_row[*] sv_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {sv_valid sv_row[*] sv_data[*]}]
 
 # Byte stream
 set_input_delay {*}$outside -max $budget [get_ports bs_ready]
-set_input_delay {*}$outside -min 0 [get_ports bs_ready]
+set_input_delay {*}$outside -min $earliest [get_ports bs_ready]
 set_output_delay {*}$outside -max $budget [get_ports {bs_valid bs_data[*] bs_keep[*] bs_last}]
 set_output_delay {*}$outside -min 0 [get_ports {bs_valid bs_data[*] bs_keep[*] bs_last}]
 

@@ -22,7 +22,7 @@ name = "fakeram_256x128"
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.603]
+input_ns = [0.015, 0.603]
 output_ns = [0.0, 0.603]
 optional = true
 
@@ -30,8 +30,19 @@ optional = true
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 6.0]
+input_ns = [0.015, 6.0]
 output_ns = [0.0, 6.0]
+
+# Inputs' hold from the top's launch: 15 ps, and 10 ps on rst_n, in both modes
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.010, 0.603]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.010, 6.0]
 
 [[timing.port]]
 name = "*"
