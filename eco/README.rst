@@ -195,48 +195,55 @@ changes no blockage. Its Liberty changes by the new arcs of
 Top
 ~~~
 
-The top uses thirteen of the 22 spare cells beside the distributor:
+The top uses ten of the 22 spare cells beside the distributor, and two
+copies of existing gates:
 
 ============================== ==============================================
-spares                         function
+cells                          function
 ============================== ==============================================
 ``spare_dffhqnx1_0``,          FRAME_CONFIG[29] (``u_registers``), which
-``spare_ao22x1_0``,            holds and loads through the AO22 on the same
-``spare_invx2_0``,             hold and write terms as INIT_BANK, with the
-``spare_nor2x1_0``             NOR2 inverting ``wdata[29]``
+``disable_cdf_update_load``,   loads through a copy of INIT_BANK's AND-OR
+``spare_invx2_0``,             gate, with the flop's value and bit 29 of the
+``spare_nor2x1_0``             write data on the copy's value and data pins,
+                               and the NOR2 inverting ``wdata[29]``
 ``spare_oa22x2_0``,            bit 29 of the register response: the old two
 ``spare_oa22x2_1``,            terms of ``response_data[29]`` with the
 ``spare_nor2x1_1``             FRAME_CONFIG read select added
-``spare_dffhqnx1_1``,          the frame's copy in the distributor, loaded
-``spare_ao22x1_1``,            at FRAME_START with the core reset
-``spare_nor2x1_2``,
-``spare_invx2_1``
+``spare_dffhqnx1_1``,          the frame's copy in the distributor, which
+``frame_disable_cdf_update_``  loads at FRAME_START through a copy of the
+``load``, ``spare_invx2_1``    gate of the distributor's INIT_BANK copy
 ``spare_bufx2_0``,             the copy to bit 21 of the east channel and of
 ``spare_bufx2_1``              the three west channels
 ============================== ==============================================
 
+Synthesis gives INIT_BANK's load gate whatever AND-OR form suits the
+netlist (an AO32 with separate hold and load terms in release 1.0, an AO32
+or AO33 with the core reset and the decode inside the terms in release
+1.1), so the script copies the gate rather than rebuilding its terms. It
+checks that one term takes the register's value and another the write
+data, and that the other inputs reach the core reset's synchronizer. The
+copies are placed beside the spares and legalized with every other cell
+locked.
+
 The D pin of each channel's ``engine_data[21]`` takes the copy. These
 registers load behind the channel's clock gate, so no hold term is needed.
 The old drivers of those pins and of ``response_data[29]`` stay in place
-without a load, as do the 20 flops of the tokenizer's bit 21. The east
-channel's net was slower than the 250 ps aim of the routed flow, so it got
-one new buffer (``slew_buffer8843``, BUFx6f). Detailed routing left no
-violation, and no cell moved.
+without a load, as do the 20 flops of the tokenizer's bit 21. In release
+1.1 the four nets into the engines' ``sym_data[21]`` and the write data of
+bit 29 were slower than the 250 ps aim of the routed flow, so they got five
+new buffers (BUFx6f). Detailed routing left no violation, and no cell
+moved.
 
-Slack of the router's own report on the final parasitics, with the engines
-on the ECO views, before and after the ECO:
+Slack of the router's own report on the final parasitics of release 1.1,
+with the engines on the ECO views, before and after the ECO, in the
+functional mode:
 
-====== ====== =============== =============== =============== ===============
-mode   corner setup, frozen   setup, ECO      hold, frozen    hold, ECO
-====== ====== =============== =============== =============== ===============
-func   slow   110.4 ps        110.4 ps        6.4 ps          6.6 ps
-func   fast   283.6 ps        283.6 ps        -0.8 ps         -0.8 ps
-shift  slow   492.7 ps        491.8 ps        6.4 ps          6.6 ps
-shift  fast   759.9 ps        760.0 ps        -0.8 ps         -0.8 ps
-====== ====== =============== =============== =============== ===============
-
-The fast-corner hold miss of 0.8 ps is the frozen layout's, at
-``u_assembler.skid_valid``, and the ECO does not touch that path.
+====== =============== =============== =============== ===============
+corner setup, frozen   setup, ECO      hold, frozen    hold, ECO
+====== =============== =============== =============== ===============
+slow   68.5 ps         68.5 ps         6.2 ps          6.2 ps
+fast   263.6 ps        263.6 ps        5.1 ps          5.1 ps
+====== =============== =============== =============== ===============
 
 The equivalence check compares the engines and SRAMs at their pins, from
 the ECO engine's slow view and the SRAMs' views, and starts both designs

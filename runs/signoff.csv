@@ -3,65 +3,65 @@ leiria_ec,bench_cycles,128061
 leiria_ec,bench_idle_end_ns,134912
 leiria_ec,bench_idle_start_ns,130892
 leiria_ec,bench_msymbols_per_s,1990.05
-leiria_ec,cell_area_um2,4055.34
+leiria_ec,cell_area_um2,4013.63
 leiria_ec,core_area_um2,28315.2
 leiria_ec,die_area_um2,74614.3
-leiria_ec,excepted_endpoints,2838
+leiria_ec,excepted_endpoints,2486
 leiria_ec,exceptions,18
-leiria_ec,hold_slack_ns,0.005909
+leiria_ec,hold_slack_ns,0.002926
 leiria_ec,max_delays_ns,5.005
 leiria_ec,period_ns,1.005
-leiria_ec,power_mw,220.986
-leiria_ec,setup_slack_ns,0.007739
-leiria_ec,synth_cells,15967
-leiria_ec,timed_endpoints,29835
-leiria_ec,wire_length_um,582681
+leiria_ec,power_mw,198.461
+leiria_ec,setup_slack_ns,0.06474
+leiria_ec,synth_cells,15820
+leiria_ec,timed_endpoints,30011
+leiria_ec,wire_length_um,568555
 leiria_ec_eco,bench_cycles,128061
 leiria_ec_eco,bench_idle_end_ns,134912
 leiria_ec_eco,bench_idle_start_ns,130892
 leiria_ec_eco,bench_msymbols_per_s,1990.05
-leiria_ec_eco,cell_area_um2,4056.07
+leiria_ec_eco,cell_area_um2,4014.59
 leiria_ec_eco,core_area_um2,28315.2
 leiria_ec_eco,die_area_um2,74614.3
-leiria_ec_eco,excepted_endpoints,2844
+leiria_ec_eco,excepted_endpoints,2492
 leiria_ec_eco,exceptions,18
-leiria_ec_eco,hold_slack_ns,0.005909
+leiria_ec_eco,hold_slack_ns,0.003049
 leiria_ec_eco,max_delays_ns,5.005
 leiria_ec_eco,period_ns,1.005
-leiria_ec_eco,power_mw,220.996
-leiria_ec_eco,setup_slack_ns,0.007754
-leiria_ec_eco,synth_cells,24777
-leiria_ec_eco,timed_endpoints,29848
-leiria_ec_eco,wire_length_um,583409
+leiria_ec_eco,power_mw,198.471
+leiria_ec_eco,setup_slack_ns,0.064382
+leiria_ec_eco,synth_cells,23824
+leiria_ec_eco,timed_endpoints,30024
+leiria_ec_eco,wire_length_um,569712
 tile_engine,bench_cycles,5092
 tile_engine,bench_idle_end_ns,5945.08
 tile_engine,bench_idle_start_ns,1925.08
 tile_engine,bench_msymbols_per_s,497.51
-tile_engine,cell_area_um2,2283.33
+tile_engine,cell_area_um2,2227.59
 tile_engine,core_area_um2,10631.3
 tile_engine,die_area_um2,11082.6
 tile_engine,excepted_endpoints,0
 tile_engine,exceptions,2
-tile_engine,hold_slack_ns,0.001785
+tile_engine,hold_slack_ns,0.001105
 tile_engine,period_ns,1.005
-tile_engine,power_mw,37.4831
-tile_engine,setup_slack_ns,0.027487
+tile_engine,power_mw,37.4432
+tile_engine,setup_slack_ns,0.039334
 tile_engine,synth_cells,10391
 tile_engine,timed_endpoints,14770
-tile_engine,wire_length_um,198127
+tile_engine,wire_length_um,197163
 tile_engine_eco,bench_cycles,5092
 tile_engine_eco,bench_idle_end_ns,5945.08
 tile_engine_eco,bench_idle_start_ns,1925.08
 tile_engine_eco,bench_msymbols_per_s,497.51
-tile_engine_eco,cell_area_um2,2283.33
+tile_engine_eco,cell_area_um2,2227.59
 tile_engine_eco,core_area_um2,10631.3
 tile_engine_eco,die_area_um2,11082.6
 tile_engine_eco,excepted_endpoints,0
 tile_engine_eco,exceptions,2
-tile_engine_eco,hold_slack_ns,0.001784
+tile_engine_eco,hold_slack_ns,0.001178
 tile_engine_eco,period_ns,1.005
-tile_engine_eco,power_mw,37.4854
-tile_engine_eco,setup_slack_ns,0.027593
-tile_engine_eco,synth_cells,14275
+tile_engine_eco,power_mw,37.4453
+tile_engine_eco,setup_slack_ns,0.039334
+tile_engine_eco,synth_cells,13600
 tile_engine_eco,timed_endpoints,14772
-tile_engine_eco,wire_length_um,198370
+tile_engine_eco,wire_length_um,197399
