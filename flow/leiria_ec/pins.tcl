@@ -53,3 +53,8 @@ set_io_pin_constraint -pin_names [port_names {hclk hresetn s_ahb_* irq}] -region
 
 # Core clock, reset and test ports in the south channel
 set_io_pin_constraint -pin_names [port_names {clk rst_n scan_en test_mode scan_in* scan_out*}] -region bottom:$channel_span
+
+# Fix every signal pin where release 1.0 put it
+# The chip's integration reads release 1.0's LEF, so the pins keep their positions and layers. The
+# constraints above still hold them, and the IO placer then moves none of them.
+source $::env(LEIRIA_FLOW_DIR)/pin_positions.tcl
