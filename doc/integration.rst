@@ -205,17 +205,19 @@ either case. Bit 21 of the symbol word carries the flag from the top to
 the engines, so the tokenizer must drive it 0.
 
 The ECO layouts are the ones that ``make views`` hands off. Release 1.0
-signed them off with these figures (runs tile_engine_eco_01 and
-leiria_ec_eco_01), next to the frozen layouts' in the README:
+signed them off with the first figures below (runs tile_engine_eco_01 and
+leiria_ec_eco_01), and the recorded run of release 1.1 with the second
+(runs tile_engine_eco_02 and leiria_ec_eco_02). Both keep release 1.0's
+outlines, pins and layers (``make lef-check``):
 
-=================================  ==================  ==================
-Figure                             Engine              Block
-=================================  ==================  ==================
-Spare cells used, cells added      5, none             13, 5 buffers
-Setup slack, SS, func              +27.6 ps            +7.8 ps
-Hold slack, FF                     +1.8 ps             +5.9 ps
-Static drop                        0.42%               2.07%
-Workload power                     37.5 mW             221.0 mW
-Idle power against workload        not measured        14.59%
-Throughput                         497.51 Msym/s       1990.05 Msym/s
-=================================  ==================  ==================
+=================================  ====================  ====================
+Figure                             Engine, 1.0 / 1.1     Block, 1.0 / 1.1
+=================================  ====================  ====================
+Spare cells used, cells added      5, none / 5, none     13, 5 / 10, 8
+Setup slack, SS, func              +27.6 / +39.3 ps      +7.8 / +15.1 ps
+Hold slack, FF                     +1.8 / +1.2 ps        +5.9 / +3.4 ps
+Static drop                        0.42% / 0.44%         2.07% / 1.97%
+Workload power                     37.5 / 37.4 mW        221.0 / 198.5 mW
+Idle power against workload        not measured          14.59% / 11.68%
+Throughput                         497.51 Msym/s         1990.05 Msym/s
+=================================  ====================  ====================

@@ -229,10 +229,10 @@ The D pin of each channel's ``engine_data[21]`` takes the copy. These
 registers load behind the channel's clock gate, so no hold term is needed.
 The old drivers of those pins and of ``response_data[29]`` stay in place
 without a load, as do the 20 flops of the tokenizer's bit 21. In release
-1.1 the four nets into the engines' ``sym_data[21]`` and the write data of
-bit 29 were slower than the 250 ps aim of the routed flow, so they got five
-new buffers (BUFx6f). Detailed routing left no violation, and no cell
-moved.
+1.1 the four nets into the engines' ``sym_data[21]``, the write data of
+bit 29 and the copy's net to the east channel were slower than the 250 ps
+aim of the routed flow, so they got six new buffers (BUFx6f). Detailed
+routing left no violation, and no cell moved.
 
 Slack of the router's own report on the final parasitics of release 1.1,
 with the engines on the ECO views, before and after the ECO, in the
@@ -241,8 +241,8 @@ functional mode:
 ====== =============== =============== =============== ===============
 corner setup, frozen   setup, ECO      hold, frozen    hold, ECO
 ====== =============== =============== =============== ===============
-slow   68.5 ps         68.5 ps         6.2 ps          6.2 ps
-fast   263.6 ps        263.6 ps        5.1 ps          5.1 ps
+slow   9.1 ps          9.1 ps          16.6 ps         16.6 ps
+fast   237.4 ps        237.4 ps        5.1 ps          5.1 ps
 ====== =============== =============== =============== ===============
 
 The equivalence check compares the engines and SRAMs at their pins, from

@@ -13,7 +13,9 @@ scan paths::
    SIGNOFF PASS tile_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS leiria_ec: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
    SIGNOFF PASS tile_engine_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
-   figures: ... synth_cells=15820 ... cell_area_um2=4013.6 ... power_mw=198.46 ... setup_slack_ns=0.06474 hold_slack_ns=0.002926
+   SIGNOFF PASS leiria_ec_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+   ci: 17 passed, 0 failed
+   figures: ... synth_cells=15820 ... cell_area_um2=3883.6 ... power_mw=198.49 ... setup_slack_ns=0.014349 hold_slack_ns=0.00344
 
 Causes and fixes
 ----------------
@@ -61,35 +63,48 @@ core reset at the root of its tree, and the slew buffer that the flow then
 put on that net cost every register behind it 102 ps at SS (setup
 -75.8 ps), so that version was dropped.
 
+The first recorded build failed one own check, ``lef-check``: the IO
+placer had put 347 of the top's pins elsewhere than in release 1.0, since
+it follows the placement. That build signed off with +64.7 ps of setup and
+749 hold buffers at the top. The top now fixes every signal pin at release
+1.0's position before placement (``flow/leiria_ec/pin_positions.tcl``,
+written by ``scripts/lef_pins.py pins`` from release 1.0's pin table), and
+the record was taken again on that layout. The fixed pins cost the top
+about 50 ps of setup on the ``m_axis_tready`` paths.
+
 Figures
 -------
 
 Release 1.0 from run leiria_ec_10 and its ECO run leiria_ec_eco_01,
 release 1.1 from this run's frozen sign-off. Hold buffers are the cells
-that hold repair adds (``make hold-buffers``). Idle power was measured on
-the routed flow's files of this build, ahead of sign-off.
+that hold repair adds (``make hold-buffers``). Idle power is the ECO
+layout's, from the own checks of the same run (frozen layout: 11.68% as
+well). Flat timing gave +20.7 ps of setup at SS and +0.8 ps of hold at FF
+on the frozen layouts, and +21.9 and +0.9 ps on the ECO layouts. The ECO
+top took ten spares, two copied load gates and six buffers, with +15.1 ps
+of setup and +3.4 ps of hold at sign-off.
 
 =====================================  ==================  ==================
 Figure                                 1.0                 1.1
 =====================================  ==================  ==================
-Hold buffers, engine / top             1,018 / 1,995       343 / 749
+Hold buffers, engine / top             1,018 / 1,995       343 / 703
 Top register bits behind a gate        4,579               5,183
 Top SRAMs clocked while idle           8 of 8              0 of 8
-Idle power against workload            14.59%              11.51%
-Idle, workload standard cells          4.40 / 30.16 mW     3.40 / 29.57 mW
-Idle, workload SRAMs (estimates)       24.51 / 69.92 mW    3.09 / 48.94 mW
+Idle power against workload            14.59%              11.68%
+Idle, workload standard cells          4.40 / 30.16 mW     3.41 / 29.17 mW
+Idle, workload SRAMs (estimates)       24.51 / 69.92 mW    3.09 / 48.87 mW
 Power of the workload, block           221.0 mW            198.5 mW
-Setup slack, SS, func, engine / top    +27.5 / +7.7 ps     +39.3 / +64.7 ps
-Hold slack, FF, engine / top           +1.8 / +5.9 ps      +1.1 / +2.9 ps
-Cell area, engine / top                2,283.3 / 4,055.3   2,227.6 / 4,013.6
+Setup slack, SS, func, engine / top    +27.5 / +7.7 ps     +39.3 / +14.3 ps
+Hold slack, FF, engine / top           +1.8 / +5.9 ps      +1.1 / +3.4 ps
+Cell area, engine / top                2,283.3 / 4,055.3   2,227.6 / 3,883.6
                                        um2                 um2
 Static drop, engine / top              0.42% / 2.07%       0.44% / 1.97%
-Global-route overflow, top, first /    45 / 36             24 / 69
+Global-route overflow, top, first /    45 / 36             10 / 21
 after repair
 =====================================  ==================  ==================
 
 The top's worst setup path still starts at ``m_axis_tready`` and ends at
-``u_assembler.head_beat``, now through two HB cells, with +64.7 ps. The
+``u_assembler.head_beat``, through HB cells, with +14.3 ps. The
 input ports' capture leaves are still clocked about 58 ps after the mean
 arrival at FF before repair, so those inputs keep their delay cells. The
 insertion delay and that skew were left as they are in this release.

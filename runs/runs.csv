@@ -22,7 +22,7 @@ leiria_ec_10,2026-12-24,leiria_ec,release,7.7,0.0,5.9,36,0,4055.3,a970ea7,releas
 tile_engine_eco_01,2026-12-24,tile_engine,release,27.6,0.0,1.8,,0,2283.3,a970ea7,release 1.0; ECO engine repeats tile_engine_eco_00; SIGNOFF PASS under --release
 leiria_ec_eco_01,2026-12-24,leiria_ec,release,7.8,0.0,5.9,,0,4056.1,a970ea7,release 1.0; ECO top on the ECO engines repeats leiria_ec_eco_00; idle 14.59%; SIGNOFF PASS under --release
 leiria_ec_11,2026-12-24,leiria_ec,breakdown,,,,,,,a970ea7,power and clock breakdown of release 1.0's ECO database; 9/10 of idle standard-cell power on the top's ungated leaves; the eight top SRAMs clocked while idle
-tile_engine_07,2026-12-24,tile_engine,signoff,39.3,0.0,1.1,6,0,2227.6,ab3dbed,input hold from the top's launch (15 ps, rst_n 10 ps) and HB delay cells in hold repair; 343 hold buffers; recorded; SIGNOFF PASS
-leiria_ec_12,2026-12-24,leiria_ec,signoff,64.7,0.0,2.9,24,0,4013.6,ab3dbed,register gates on core-reset enables, SRAM clock gates, engine gates held at the root, HB delay cells and 4/5 ps hold aim; 749 hold buffers; block 198.5 mW; recorded; SIGNOFF PASS
-tile_engine_eco_02,2026-12-24,tile_engine,eco,39.3,0.0,1.2,,0,2227.6,ab3dbed,disable_cdf_update on the frozen engine of tile_engine_07 with no new cell; recorded; SIGNOFF PASS
-leiria_ec_eco_02,2026-12-24,leiria_ec,eco,64.4,0.0,3.0,,0,4014.6,ab3dbed,disable_cdf_update on the frozen top of leiria_ec_12 with 10 spares, two copied load gates and five buffers; recorded; SIGNOFF PASS
+tile_engine_07,2026-12-24,tile_engine,signoff,39.3,0.0,1.1,6,0,2227.6,e137544,input hold from the top's launch (15 ps, rst_n 10 ps) and HB delay cells in hold repair; 343 hold buffers; recorded; SIGNOFF PASS
+leiria_ec_12,2026-12-24,leiria_ec,signoff,14.3,0.0,3.4,10,0,3883.6,e137544,register gates on core-reset enables, SRAM clock gates, engine gates held at the root, HB delay cells and 4/5 ps hold aim, pins fixed at release 1.0's positions; 703 hold buffers; block 198.5 mW; recorded; SIGNOFF PASS (a first build with placed pins gave +64.7 ps and failed lef-check)
+tile_engine_eco_02,2026-12-24,tile_engine,eco,39.3,0.0,1.2,,0,2227.6,e137544,disable_cdf_update on the frozen engine of tile_engine_07 with no new cell; recorded; SIGNOFF PASS
+leiria_ec_eco_02,2026-12-24,leiria_ec,eco,15.1,0.0,3.4,,0,3884.7,e137544,disable_cdf_update on the frozen top of leiria_ec_12 with 10 spares, two copied load gates and six buffers; recorded; SIGNOFF PASS
