@@ -46,7 +46,7 @@
       "+test=cases +case=same_row",
       "+test=cases +case=reload",
       "+test=cases +case=derive",
-      "+test=cases +case=out_of_range,multi_tile,save",
+      "+test=cases +case=out_of_range,multi_tile,save,flush_round",
       "+test=cases +case=carry_long",
       "+test=cases +case=carry_ff"
     ]

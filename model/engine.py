@@ -293,6 +293,7 @@ class TileResult:
     def __init__(self):
         self.data = b""
         self.precarry = []
+        self.flush_low = 0
         self.symbols = []
         self.trace = []
         self.longest_carried_run = 0
@@ -348,6 +349,7 @@ class Engine:
             written = merged is not None
             result.trace.append((written, symbol.row, self.rows[symbol.row]))
 
+        result.flush_low = coder.low
         for entry in coder.done():
             packer.push(entry)
         result.data = packer.finish()

@@ -877,6 +877,72 @@ def case_save():
     return case
 
 
+# Tiles that flush from a chosen low
+
+def flush_low_words(rng, rows, prefix, low_range, tails=4000, depth=24):
+    """Mixed words, then raw bits until low[14:0] at the flush lies in low_range.
+
+    The flush rounds low up to a multiple of 0x4000 and sets bit 14. A
+    rounding constant short by 2^k changes the tile's last bytes only when
+    low[14] is set and low[13:0] lies in 1 to 2^k, which random tiles meet
+    about once in a thousand. Each try codes random raw bits from the
+    coder's state after the prefix, and the tile ends at the first bit that
+    puts low in the range. Raw bits leave the rows alone, so a try needs
+    only a copy of the coder.
+    """
+    source = WordSource(rng, rows)
+    engine = Engine(rows)
+    coder = RangeCoder()
+    words = source.mixed(prefix)
+    for word in words:
+        engine.code_symbol(coder, Symbol(word))
+    first, last = low_range
+    for _ in range(tails):
+        tail = RangeCoder()
+        tail.low, tail.rng, tail.cnt = coder.low, coder.rng, coder.cnt
+        bits = []
+        for _ in range(depth):
+            bits.append(rng.randrange(2))
+            tail.encode([RAW_HALF], bits[-1])
+            if first <= tail.low & 0x7FFF <= last:
+                return words + [source.raw(bit) for bit in bits]
+    raise SystemExit("FAIL flush_low_words: no flush with low[14:0] in %04x..%04x after %d tries"
+                     % (first, last, tails))
+
+
+def check_flush_low(label, result, low_range):
+    low = result.flush_low & 0x7FFF
+    if not low_range[0] <= low <= low_range[1]:
+        raise SystemExit("FAIL %s: flush with low[14:0] %04x, not in %04x..%04x" % ((label, low) + low_range))
+    return low
+
+
+FLUSH_WINDOW = (0x4001, 0x4020)
+
+
+def case_flush_round():
+    """Tiles that flush with low[14:0] inside, at and around the window.
+
+    Four tiles lie in FLUSH_WINDOW (its first and last steps that raw bits
+    reach, and between), one just above it, one at 0x4000 and one with
+    low[14] clear, where the rounding does not carry into bit 15.
+    """
+    rng = random.Random(112)
+    rows = random_context(rng, counters=True)
+    case = EngineCase("flush_round")
+    case.load(full_load(rows))
+    targets = [(0x4001, 0x4008), (0x4009, 0x4017), (0x4018, 0x4020), (0x4020, 0x4020),
+               (0x4021, 0x4028), (0x4000, 0x4000), (0x0001, 0x0020)]
+    lows = []
+    for target in targets:
+        words = flush_low_words(rng, case.engine.rows, rng.randrange(20, 60), target)
+        result = case.tile(words)
+        lows.append(check_flush_low("engine/flush_round tile %d" % (len(lows)), result, target))
+    case.save()
+    print("engine/flush_round: low[14:0] at each tile's flush %s" % " ".join("%04x" % low for low in lows))
+    return case
+
+
 # Block cases
 
 class BlockCase:
@@ -956,9 +1022,26 @@ def case_block_frames():
 
 
 def case_block_update_reuse():
+    """The update tile followed by another tile on its engine.
+
+    Tiles 0 to 3 of frame 0 flush with low[14:0] in FLUSH_WINDOW, one on
+    every engine.
+    """
     case = BlockCase("update_reuse", 202)
-    case.frame(8, 1, [120, 20, 150, 100, 90, 130, 60, 110])
+    lows = []
+
+    def window_tile(source, count):
+        if len(lows) == block.ENGINE_COUNT:
+            return source.mixed(count)
+        words = flush_low_words(source.rng, source.rows, count, FLUSH_WINDOW)
+        result = Engine(source.rows).run_tile(end_tile(words))
+        lows.append(check_flush_low("block/update_reuse tile %d" % len(lows), result, FLUSH_WINDOW))
+        return words
+
+    case.frame(8, 1, [120, 20, 150, 100, 90, 130, 60, 110], make_words=window_tile)
     case.frame(9, 4, [100, 80, 60, 40, 20])
+    print("block/update_reuse: low[14:0] at the flush of frame 0 tiles 0 to 3 %s"
+          % " ".join("%04x" % low for low in lows))
     return case
 
 
@@ -1096,7 +1179,8 @@ def main():
 
     print("generating engine cases")
     engine_cases = [case_workload, case_alphabets, case_carry_runs, case_carry_long, case_carry_ff,
-                    case_same_row, case_reload, case_out_of_range, case_derive, case_multi_tile, case_save]
+                    case_same_row, case_reload, case_out_of_range, case_derive, case_multi_tile, case_save,
+                    case_flush_round]
     for make in engine_cases:
         make().write()
 
