@@ -15,6 +15,15 @@ cases-check:
 	diff -r -q tests/cases/engine $(BUILD)/cases_check/engine
 	diff -r -q tests/cases/block $(BUILD)/cases_check/block
 
+# Proof of the output arbiter, and the same proof on a copy that must fail
+.PHONY: arbiter-proof
+arbiter-proof:
+	tests/arbiter/run.sh proof
+
+.PHONY: test-arbiter-proof
+test-arbiter-proof:
+	tests/arbiter/run.sh mutant
+
 # Documents build without warnings
 .PHONY: docs-check
 docs-check:
@@ -41,7 +50,7 @@ signoff-function:
 	test $$engine -eq 0 -a $$top -eq 0
 
 # Every step, with a count of passes and failures
-CI_STEPS ?= model-test cases-check docs-check signoff-function eco-function test-eco-tree ci test-check-floorplan \
+CI_STEPS ?= model-test cases-check docs-check arbiter-proof test-arbiter-proof signoff-function eco-function test-eco-tree ci test-check-floorplan \
 	top-early test-check-top-floorplan reset-sim test-reset-sim scan-sim test-scan-sim test-lef-check test-hold-buffers \
 	test-sram-idle-clock test-power-breakdown
 
@@ -53,7 +62,7 @@ ci-all:
 # The engine runs first, because the top's levels check reads its report, and each ECO after
 # the level that it starts from. SIGNOFF_RELEASE=1 judges the release bars, which compare the
 # figures with those recorded by an earlier run with SIGNOFF_RECORD=1.
-SIGNOFF_OWN_CHECKS ?= check-floorplan top-check-floorplan slvt-share idle-power sram-idle-clock flat-timing hold-buffers \
+SIGNOFF_OWN_CHECKS ?= arbiter-proof check-floorplan top-check-floorplan slvt-share idle-power sram-idle-clock flat-timing hold-buffers \
 	reset-sim reset-sim-netlist scan-sim top-equiv test-top-equiv eco-engine-equiv eco-top-equiv eco-targets views lef-check
 
 .PHONY: signoff
