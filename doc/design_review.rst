@@ -13,7 +13,8 @@ does not allow. The review of the late ECO on the signed-off layouts found
 six more (G1 to G6). The review of release 1.1's clock plan (engine gates
 held at the root, gates on the top's reset-enabled registers, the engine's
 hold budget from the top's launch) found three more (H1 to H3), and the
-review of the top SRAMs' clock gates two more (H4 and H5).
+review of the top SRAMs' clock gates two more (H4 and H5). The top's
+last mutant run passed its bars with two mutants alive (I1 and I2).
 
 .. list-table::
    :header-rows: 1
@@ -466,3 +467,40 @@ review of the top SRAMs' clock gates two more (H4 and H5).
      - ``make sram-idle-clock`` after ``make idle-power``, in the sign-off
        run's own checks on the frozen and ECO layouts, and
        ``make test-sram-idle-clock``
+   * - I1
+     - The flush rounds the coder's low up to a multiple of 0x4000
+       (``low + 0x3FFF``). With bit 5 of that constant inverted (0x3FDF)
+       a tile's last bytes change only when low[14] is set and low[13:0]
+       lies in 1 to 0x20 at the flush, about one tile in 1,000. No tile of
+       either bench flushed there, so the mutant in ``u_engine1`` survived.
+     - low
+     - No RTL change. The case generator codes random raw bits at the end
+       of a tile until the model's low at the flush lies in a given range.
+       Engine case ``flush_round`` flushes four tiles with low[14:0] in
+       0x4008 to 0x4020, one at 0x4028, one at 0x4000 and one at 0x0008.
+       Tiles 0 to 3 of the first frame of block case ``update_reuse``
+       flush in the window, one on each engine. On a copy of the RTL with
+       the mutant the engine bench fails the four tiles in the window and
+       passes the other three, and the block bench fails a beat of every
+       engine. The RTL passes.
+     - engine bench run test=cases,case=out_of_range,multi_tile,save,flush_round;
+       block bench runs test=update_reuse, test=stalls and test=reset_both
+   * - I2
+     - The arbiter grants engine 2, and then engines 1 and 3 have a beat
+       ready. With bit 1 of its pointer (``last_grant``) stuck at 0 it
+       resumes after engine 0 and grants engine 1, where round-robin gives
+       engine 3. The block bench checks the beats of each engine in order
+       but not the order among engines, which the ports leave free, so the
+       mutant survived.
+     - low
+     - No RTL change, and the block bench is locked. A formal check
+       (SymbiYosys, ``tests/arbiter``) proves that every grant goes to the
+       first engine with a beat ready after the last granted one, that no
+       beat is granted while two wait at the output, and that beats leave
+       in grant order. A stand-in for the staging buffers brings each
+       engine's beat ready and take to the assembler's ports, so the
+       properties need no internal names. With the pointer bit held at 0
+       in a copy, the proof fails at the second cycle after reset. The
+       bench's gap stays in ``signoff/pending``.
+     - ``make arbiter-proof``, in CI and in the sign-off run's own checks,
+       and ``make test-arbiter-proof``
