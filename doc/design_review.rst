@@ -477,7 +477,7 @@ last mutant run passed its bars with two mutants alive (I1 and I2).
      - No RTL change. The case generator codes random raw bits at the end
        of a tile until the model's low at the flush lies in a given range.
        Engine case ``flush_round`` flushes four tiles with low[14:0] in
-       0x4008 to 0x4020, one at 0x4028, one at 0x4000 and one at 0x0008.
+       0x4008 to 0x4020, one at 0x4028, one at 0x4000 and one at 0x0010.
        Tiles 0 to 3 of the first frame of block case ``update_reuse``
        flush in the window, one on each engine. On a copy of the RTL with
        the mutant the engine bench fails the four tiles in the window and

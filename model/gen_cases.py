@@ -927,7 +927,7 @@ def case_flush_round():
     reach, and between), one just above it, one at 0x4000 and one with
     low[14] clear, where the rounding does not carry into bit 15.
     """
-    rng = random.Random(112)
+    rng = random.Random(114)
     rows = random_context(rng, counters=True)
     case = EngineCase("flush_round")
     case.load(full_load(rows))
