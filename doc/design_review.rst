@@ -484,7 +484,9 @@ last mutant run passed its bars with two mutants alive (I1 and I2).
        passes the other three, and the block bench fails a beat of every
        engine. The RTL passes.
      - engine bench run test=cases,case=out_of_range,multi_tile,save,flush_round;
-       block bench runs test=update_reuse, test=stalls and test=reset_both
+       block bench runs test=update_reuse, test=stalls and test=reset_both;
+       the top's mutants run (caught by reset_both, with mutant 16 the
+       only survivor)
    * - I2
      - The arbiter grants engine 2, and then engines 1 and 3 have a beat
        ready. With bit 1 of its pointer (``last_grant``) stuck at 0 it
