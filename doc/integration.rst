@@ -206,8 +206,9 @@ the engines, so the tokenizer must drive it 0.
 
 The ECO layouts are the ones that ``make views`` hands off. Release 1.0
 signed them off with the first figures below (runs tile_engine_eco_01 and
-leiria_ec_eco_01), and the recorded run of release 1.1 with the second
-(runs tile_engine_eco_02 and leiria_ec_eco_02). Both keep release 1.0's
+leiria_ec_eco_01), and release 1.1 with the second (its release run,
+tile_engine_eco_03 and leiria_ec_eco_03, which repeats the recorded runs
+tile_engine_eco_02 and leiria_ec_eco_02). Both keep release 1.0's
 outlines, pins and layers (``make lef-check``):
 
 =================================  ====================  ====================

@@ -26,3 +26,7 @@ tile_engine_07,2026-12-24,tile_engine,signoff,39.3,0.0,1.1,6,0,2227.6,e137544,in
 leiria_ec_12,2026-12-24,leiria_ec,signoff,14.3,0.0,3.4,10,0,3883.6,e137544,register gates on core-reset enables, SRAM clock gates, engine gates held at the root, HB delay cells and 4/5 ps hold aim, pins fixed at release 1.0's positions; 703 hold buffers; block 198.5 mW; recorded; SIGNOFF PASS (a first build with placed pins gave +64.7 ps and failed lef-check)
 tile_engine_eco_02,2026-12-24,tile_engine,eco,39.3,0.0,1.2,,0,2227.6,e137544,disable_cdf_update on the frozen engine of tile_engine_07 with no new cell; recorded; SIGNOFF PASS
 leiria_ec_eco_02,2026-12-24,leiria_ec,eco,15.1,0.0,3.4,,0,3884.7,e137544,disable_cdf_update on the frozen top of leiria_ec_12 with 10 spares, two copied load gates and six buffers; recorded; SIGNOFF PASS
+tile_engine_08,2026-12-24,tile_engine,release,39.3,0.0,1.1,6,0,2227.6,13a3bdc,release 1.1 from a clean clone; repeats tile_engine_07; SIGNOFF PASS under --release
+leiria_ec_13,2026-12-24,leiria_ec,release,14.3,0.0,3.4,10,0,3883.6,13a3bdc,release 1.1 from a clean clone; repeats leiria_ec_12; all 17 own checks pass on frozen and ECO layouts; SIGNOFF PASS under --release; mutants of the arbiter pointer and the flush constant survive
+tile_engine_eco_03,2026-12-24,tile_engine,release,39.3,0.0,1.2,,0,2227.6,13a3bdc,release 1.1; ECO engine repeats tile_engine_eco_02; SIGNOFF PASS under --release
+leiria_ec_eco_03,2026-12-24,leiria_ec,release,15.1,0.0,3.4,,0,3884.7,13a3bdc,release 1.1; ECO top repeats leiria_ec_eco_02; idle 11.68%; SIGNOFF PASS under --release
