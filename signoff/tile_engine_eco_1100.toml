@@ -1,0 +1,4 @@
+# Tile engine sign-off configuration: the disable_cdf_update ECO layout at 1.1 GHz
+# Run it from the ECO tree (build/eco/tree), which holds the patched sources.
+include = ["signoff/tile_engine_1100.limits.toml", "signoff/parts/tile_engine_common.toml", "signoff/parts/tile_engine_1100.toml", "signoff/parts/tile_engine_eco_layout.toml"]
+design = "designs/tile_engine_eco_1100.json"
