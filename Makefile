@@ -52,7 +52,9 @@ ENGINE_WORK := $(ENGINE_BUILD)/flow
 ENGINE_RESULTS := $(ENGINE_WORK)/results
 ENGINE_SYNTH ?= $(ENGINE_BUILD)/synth
 ENGINE_PARAMETERS ?=
-ENGINE_SDC := sdc/$(ENGINE)_func.sdc
+# The layouts are built to the 1.1 GHz grade's constraints, the tighter of the two grades that judge them.
+LAYOUT_GRADE := 1100
+ENGINE_SDC := sdc/$(ENGINE)_func_$(LAYOUT_GRADE).sdc
 ENGINE_FLOW_SDC := $(ENGINE_BUILD)/$(ENGINE)_flow.sdc
 ENGINE_SOURCES := $(sort $(wildcard rtl/engine/*.v)) rtl/lib/sram_256x128.v rtl/lib/clock_gate.v
 ENGINE_MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
@@ -76,6 +78,7 @@ help:
 	@echo "  check-floorplan  floorplan and scan targets on the placed DEF"
 	@echo "  test-check-floorplan  the floorplan check on a wrong input, which must fail"
 	@echo "  timing           worst setup paths after placement at the slow corner"
+	@echo "  classes          placed setup paths by class at the slow corner, at each grade and in shift"
 	@echo "  cts              clock tree, constraints read over the tree, setup and hold repair"
 	@echo "  grt              global route with repair at both corners"
 	@echo "  route            detailed route and filler cells"
@@ -83,7 +86,8 @@ help:
 	@echo "  gds              GDS of the final database"
 	@echo "  final-timing     setup and hold of the routed engine in each mode and corner"
 	@echo "  engine-views     abstract LEF and Liberty of each corner for the top, from the routed engine"
-	@echo "  engine-signoff   whole sign-off of the routed engine"
+	@echo "  engine-signoff   whole sign-off of the routed engine at 995 MHz"
+	@echo "  engine-signoff-1100  whole sign-off of the same engine at 1.1 GHz"
 	@echo "  ci               ci-flow, equiv, early, check-floorplan and its test"
 	@echo "  clean-engine     remove the engine's build folder"
 	@echo "  tool-versions    versions of the tools"
@@ -223,6 +227,20 @@ $(ENGINE_BUILD)/timing_place.rpt: $(ENGINE_BUILD)/place.done flow/common/report_
 .PHONY: timing
 timing: $(ENGINE_BUILD)/timing_place.rpt
 
+# Placed setup paths by class at the slow corner, under each set of constraints (func, func_1100, shift)
+# CLASSES_WORK reads another build's flow folder, such as a release's.
+CLASSES_SDCS := func func_1100 shift
+ENGINE_CLASSES_WORK ?= $(ENGINE_WORK)
+
+$(ENGINE_BUILD)/classes_%.rpt: $(ENGINE_BUILD)/place.done flow/common/path_classes.tcl sdc/$(ENGINE)_%.sdc
+	$(call flow_stage,$(ENGINE_CONFIG),$(ENGINE_CLASSES_WORK),run CORNERS= RUN_SCRIPT=$(abspath flow/common/path_classes.tcl) \
+		RUN_LOG_NAME_STEM=path_classes_$* CLASSES_DATABASE=3_place.odb CLASSES_SDC=$(abspath sdc/$(ENGINE)_$*.sdc) \
+		CLASSES_REPORT=$(abspath $@).new)
+	mv $@.new $@
+
+.PHONY: classes
+classes: $(foreach sdc,$(CLASSES_SDCS),$(ENGINE_BUILD)/classes_$(sdc).rpt)
+
 # Clock tree and repair
 ENGINE_CTS_FILES := flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/hold_classes.tcl
 ENGINE_TREE_SKEW := 25
@@ -325,6 +343,11 @@ SIGNOFF_RECORD_ARG = $(if $(SIGNOFF_RECORD),--record) $(if $(SIGNOFF_RELEASE),--
 .PHONY: engine-signoff
 engine-signoff: $(ENGINE_BUILD)/gds.done
 	signoff run signoff/$(ENGINE).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD_ARG) --out $(BUILD)/signoff/$(ENGINE)
+
+# The same layout at the 1.1 GHz grade
+.PHONY: engine-signoff-1100
+engine-signoff-1100: $(ENGINE_BUILD)/gds.done
+	signoff run signoff/$(ENGINE)_1100.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD_ARG) --out $(BUILD)/signoff/$(ENGINE)_1100
 
 # Continuous integration
 .PHONY: ci

@@ -9,7 +9,7 @@ export DESIGN_NICKNAME = leiria_ec
 export PLATFORM = asap7
 
 # Constraints
-export SDC_FILE = $(LEIRIA_ROOT)/sdc/leiria_ec_func.sdc
+export SDC_FILE = $(LEIRIA_ROOT)/sdc/leiria_ec_func_1100.sdc
 
 # Cells and corners
 export ASAP7_USE_VT = RVT LVT SLVT

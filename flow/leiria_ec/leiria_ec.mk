@@ -9,7 +9,7 @@ TOP_WORK := $(TOP_BUILD)/flow
 TOP_RESULTS := $(TOP_WORK)/results
 TOP_REPORTS := $(TOP_WORK)/reports
 TOP_SYNTH ?= $(TOP_BUILD)/synth
-TOP_SDC := sdc/$(TOP)_func.sdc
+TOP_SDC := sdc/$(TOP)_func_$(LAYOUT_GRADE).sdc
 TOP_SDC_SHIFT := sdc/$(TOP)_shift.sdc
 TOP_SOURCES := $(sort $(wildcard rtl/top/*.v) $(wildcard rtl/lib/*.v)) rtl/engine/tile_engine.v
 TOP_BLACKBOXES := tile_engine
@@ -38,6 +38,7 @@ help-top:
 	@echo "  top-check-floorplan    channels, engines, macros, pins and layers on the placed DEF"
 	@echo "  test-check-top-floorplan  the top floorplan check on wrong inputs, which must fail"
 	@echo "  top-timing             worst setup paths after placement at the slow corner"
+	@echo "  top-classes            placed setup paths by class at the slow corner, at each grade and in shift"
 	@echo "  top-early              early sign-off of the placed DEF"
 	@echo "  top-cts                clock tree, constraints read over the tree, repair, shift-mode hold repair"
 	@echo "  top-grt                global route with repair at both corners"
@@ -45,7 +46,8 @@ help-top:
 	@echo "  top-final              final database, DEF, netlist, parasitics and report"
 	@echo "  top-gds                GDS with the routed engine merged into each engine instance"
 	@echo "  top-final-timing       setup and hold of the routed top in each mode and corner"
-	@echo "  top-signoff            whole sign-off of the routed top"
+	@echo "  top-signoff            whole sign-off of the routed top at 995 MHz"
+	@echo "  top-signoff-1100       whole sign-off of the same top at 1.1 GHz"
 
 # Source list
 $(TOP_BUILD)/sources.f: FORCE
@@ -138,6 +140,19 @@ test-check-top-floorplan:
 .PHONY: top-timing
 top-timing: $(TOP_BUILD)/place.done
 	cat $(TOP_REPORTS)/3_place_timing.rpt
+
+# Placed setup paths by class at the slow corner, under each set of constraints
+TOP_CLASSES_WORK ?= $(TOP_WORK)
+
+$(TOP_BUILD)/classes_%.rpt: export LEIRIA_ENGINE_VIEWS = $(abspath $(TOP_ENGINE_VIEWS))
+$(TOP_BUILD)/classes_%.rpt: $(TOP_BUILD)/place.done flow/common/path_classes.tcl sdc/$(TOP)_%.sdc
+	$(call flow_stage,$(TOP_CONFIG),$(TOP_CLASSES_WORK),run CORNERS= RUN_SCRIPT=$(abspath flow/common/path_classes.tcl) \
+		RUN_LOG_NAME_STEM=path_classes_$* CLASSES_DATABASE=3_place.odb CLASSES_SDC=$(abspath sdc/$(TOP)_$*.sdc) \
+		CLASSES_REPORT=$(abspath $@).new)
+	mv $@.new $@
+
+.PHONY: top-classes
+top-classes: $(foreach sdc,$(CLASSES_SDCS),$(TOP_BUILD)/classes_$(sdc).rpt)
 
 # Early sign-off of the placed layout
 .PHONY: top-early
@@ -251,3 +266,9 @@ top-reset-paths: $(TOP_BUILD)/reset_paths.rpt
 top-signoff: $(TOP_BUILD)/gds.done $(ENGINE_BUILD)/views/$(ENGINE).lef \
 	$(foreach corner,$(ENGINE_VIEW_CORNERS),$(ENGINE_BUILD)/views/$(ENGINE)_$(corner).lib)
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD_ARG) --out $(BUILD)/signoff/$(TOP)
+
+# The same layout at the 1.1 GHz grade, after the engine's run at that grade
+.PHONY: top-signoff-1100
+top-signoff-1100: $(TOP_BUILD)/gds.done $(ENGINE_BUILD)/views/$(ENGINE).lef \
+	$(foreach corner,$(ENGINE_VIEW_CORNERS),$(ENGINE_BUILD)/views/$(ENGINE)_$(corner).lib)
+	signoff run signoff/$(TOP)_1100.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD_ARG) --out $(BUILD)/signoff/$(TOP)_1100

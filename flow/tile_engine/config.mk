@@ -19,7 +19,7 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_*
 
 # Constraints
-export SDC_FILE = $(PROJECT_DIR)/sdc/tile_engine_func.sdc
+export SDC_FILE = $(PROJECT_DIR)/sdc/tile_engine_func_1100.sdc
 
 # Floorplan
 export PRE_FLOORPLAN_TCL = $(ENGINE_FLOW_DIR)/outline.tcl
