@@ -49,8 +49,38 @@ signoff-function:
 	echo "signoff-function: engine exit $$engine, top exit $$top"; \
 	test $$engine -eq 0 -a $$top -eq 0
 
+# Lock, design and bench of the 1.1 GHz grade's configurations, both levels side by side
+SIGNOFF_FUNCTION_1100 ?= lock,design,bench
+
+.PHONY: signoff-function-1100
+signoff-function-1100:
+	signoff run signoff/tile_engine_1100.toml --only $(SIGNOFF_FUNCTION_1100) -j $(CI_JOBS) --out $(BUILD)/signoff/ci_tile_engine_1100 & \
+	engine=$$!; \
+	signoff run signoff/leiria_ec_1100.toml --only $(SIGNOFF_FUNCTION_1100) -j $(CI_JOBS) --out $(BUILD)/signoff/ci_leiria_ec_1100; \
+	top=$$?; \
+	wait $$engine; engine=$$?; \
+	echo "signoff-function-1100: engine exit $$engine, top exit $$top"; \
+	test $$engine -eq 0 -a $$top -eq 0
+
+# The 1.1 GHz grade's design descriptions against their generator, and a changed one, which must fail
+.PHONY: designs-check
+designs-check:
+	python3 scripts/grade_designs.py --check
+
+.PHONY: test-designs-check
+test-designs-check:
+	rm -rf $(BUILD)/designs_check
+	mkdir -p $(BUILD)/designs_check
+	cp -r designs $(BUILD)/designs_check/
+	sed -i 's/0\.909/0.910/' $(BUILD)/designs_check/designs/tile_engine_1100.json
+	if python3 scripts/grade_designs.py --check --root $(BUILD)/designs_check; then \
+		echo "test-designs-check: a changed description passed"; exit 1; \
+	fi
+	echo "test-designs-check: the changed description failed, as it must"
+
 # Every step, with a count of passes and failures
-CI_STEPS ?= model-test cases-check docs-check arbiter-proof test-arbiter-proof signoff-function eco-function test-eco-tree ci test-check-floorplan \
+CI_STEPS ?= model-test cases-check designs-check test-designs-check docs-check arbiter-proof test-arbiter-proof signoff-function \
+	signoff-function-1100 eco-function test-eco-tree ci test-check-floorplan \
 	top-early test-check-top-floorplan reset-sim test-reset-sim scan-sim test-scan-sim test-lef-check test-hold-buffers \
 	test-sram-idle-clock test-power-breakdown
 
@@ -58,9 +88,9 @@ CI_STEPS ?= model-test cases-check docs-check arbiter-proof test-arbiter-proof s
 ci-all:
 	scripts/ci_steps.sh $(CI_STEPS)
 
-# Whole sign-off of both levels and their ECOs from the sources, then the project's own checks
-# The engine runs first, because the top's levels check reads its report, and each ECO after
-# the level that it starts from. SIGNOFF_RELEASE=1 judges the release bars, which compare the
+# Whole sign-off of both levels and their ECOs from the sources, at both grades, then the project's own checks
+# The engine runs first at each grade, because the top's levels check reads its report, and each ECO
+# after the level that it starts from. SIGNOFF_RELEASE=1 judges the release bars, which compare the
 # figures with those recorded by an earlier run with SIGNOFF_RECORD=1.
 SIGNOFF_OWN_CHECKS ?= arbiter-proof check-floorplan top-check-floorplan slvt-share idle-power sram-idle-clock flat-timing hold-buffers \
 	reset-sim reset-sim-netlist scan-sim top-equiv test-top-equiv eco-engine-equiv eco-top-equiv eco-targets views lef-check
@@ -68,9 +98,13 @@ SIGNOFF_OWN_CHECKS ?= arbiter-proof check-floorplan top-check-floorplan slvt-sha
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory engine-signoff
+	$(MAKE) --no-print-directory engine-signoff-1100
 	$(MAKE) --no-print-directory top-signoff
+	$(MAKE) --no-print-directory top-signoff-1100
 	$(MAKE) --no-print-directory eco-engine-signoff
+	$(MAKE) --no-print-directory eco-engine-signoff-1100
 	$(MAKE) --no-print-directory eco-top-signoff
+	$(MAKE) --no-print-directory eco-top-signoff-1100
 	scripts/ci_steps.sh $(SIGNOFF_OWN_CHECKS)
 
 # Picture of the routed top

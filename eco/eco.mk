@@ -4,13 +4,14 @@ ECO_BUILD := $(BUILD)/eco
 ECO_TREE = $(ECO_BUILD)/tree
 ECO_PATCHES := eco/disable_cdf_update_rtl.patch eco/disable_cdf_update_tests.patch
 ECO_CONFIGS := tile_engine_eco leiria_ec_eco
+ECO_CONFIGS_1100 := tile_engine_eco_1100 leiria_ec_eco_1100
 ECO_LIMITS := $(wildcard signoff/*.limits.toml)
 
 .PHONY: help-eco
 help-eco:
 	@echo "Targets of the late ECOs:"
 	@echo "  eco-tree        the tracked files of HEAD with the ECO patches applied ($(ECO_TREE))"
-	@echo "  eco-function    lock, design and bench of both ECO sign-off configurations, in the ECO tree"
+	@echo "  eco-function    lock, design and bench of the ECO sign-off configurations of both grades, in the ECO tree"
 	@echo "  test-eco-tree   the ECO tree from a patch that does not apply, and from one that changes"
 	@echo "                  a limits file, each of which must fail"
 
@@ -32,6 +33,7 @@ $(ECO_BUILD)/tree.done: $(ECO_BUILD)/stamps/tree
 		echo "applying $$patch"; \
 		patch -p1 --quiet --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_TREE).new < $$patch || exit 1; \
 	done
+	python3 scripts/grade_designs.py --root $(ECO_TREE).new
 	for limits in $(ECO_LIMITS); do \
 		cmp $$limits $(ECO_TREE).new/$$limits || { echo "eco-tree: $$limits differs from the repository's"; exit 1; }; \
 	done
@@ -41,15 +43,17 @@ $(ECO_BUILD)/tree.done: $(ECO_BUILD)/stamps/tree
 .PHONY: eco-tree
 eco-tree: $(ECO_BUILD)/tree.done
 
-# Function of both ECO configurations, run from the tree
+# Function of the ECO configurations, run from the tree, both levels side by side, one grade after the other
 .PHONY: eco-function
 eco-function: $(ECO_BUILD)/tree.done
 	status=0; \
-	for config in $(ECO_CONFIGS); do \
-		(cd $(ECO_TREE) && signoff run signoff/$$config.toml --only lock,design,bench -j $(CI_JOBS) \
-			--out $(abspath $(BUILD))/signoff/eco_function_$$config) & \
+	for grade in '$(ECO_CONFIGS)' '$(ECO_CONFIGS_1100)'; do \
+		for config in $$grade; do \
+			(cd $(ECO_TREE) && signoff run signoff/$$config.toml --only lock,design,bench -j $(CI_JOBS) \
+				--out $(abspath $(BUILD))/signoff/eco_function_$$config) & \
+		done; \
+		for config in $$grade; do wait -n || status=1; done; \
 	done; \
-	for config in $(ECO_CONFIGS); do wait -n || status=1; done; \
 	exit $$status
 
 # The ECO tree from a patch that does not apply, which must fail

@@ -232,6 +232,19 @@ eco-top-signoff: $(ECO_BUILD)/tree.done $(TOP_ECO_BUILD)/layout.done $(ENGINE_EC
 		--out $(abspath $(BUILD))/signoff/leiria_ec_eco
 	$(if $(SIGNOFF_RECORD),python3 scripts/merge_records.py $(ECO_TREE)/runs/signoff.csv runs/signoff.csv $(TOP)_eco)
 
+# The ECO layouts at the 1.1 GHz grade, the engine's first
+.PHONY: eco-engine-signoff-1100
+eco-engine-signoff-1100: $(ECO_BUILD)/tree.done $(ENGINE_ECO_BUILD)/layout.done
+	cd $(ECO_TREE) && signoff run signoff/tile_engine_eco_1100.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD_ARG) \
+		--out $(abspath $(BUILD))/signoff/tile_engine_eco_1100
+	$(if $(SIGNOFF_RECORD),python3 scripts/merge_records.py $(ECO_TREE)/runs/signoff.csv runs/signoff.csv $(ENGINE)_eco_1100)
+
+.PHONY: eco-top-signoff-1100
+eco-top-signoff-1100: $(ECO_BUILD)/tree.done $(TOP_ECO_BUILD)/layout.done $(ENGINE_ECO_VIEW_FILES)
+	cd $(ECO_TREE) && signoff run signoff/leiria_ec_eco_1100.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD_ARG) \
+		--out $(abspath $(BUILD))/signoff/leiria_ec_eco_1100
+	$(if $(SIGNOFF_RECORD),python3 scripts/merge_records.py $(ECO_TREE)/runs/signoff.csv runs/signoff.csv $(TOP)_eco_1100)
+
 # Own targets on the ECO layouts
 # The threshold-voltage share, idle power and flat timing read the files of the ECO sign-off runs,
 # and the floorplan checks read the ECO DEFs.
