@@ -489,6 +489,28 @@ against the engine's insertion delay from the engine's timing view. Each engine
 builds its own tree inside the partition, and the top's tree serves its own
 flops and macros. ``hclk`` enters from the north and serves only the slave.
 
+Release 2.0 changes two things in the top's tree, none of them in its
+structure. The gates, the root and the route of each gated span stay as
+they were.
+
+- A strong buffer (``BUFx16f``) stands at the ``clk`` port, and the two
+  buffers of the trunk from the channel to the root are sized to the same
+  cell. The port's driver then carries a short wire instead of the 98 um up
+  the channel, and every sink of ``clk`` gets its edge about 18 ps earlier
+  at SS.
+- One ``BUFx4`` follows each engine gate at the root, so each engine is
+  clocked about 16 ps later at FF. The tree builder balances the top's
+  registers against the longest clock path of the engine's timing view,
+  which runs to the last SRAM clock pin and lies about 30 ps at SS over the
+  mean of the engine's registers. Without the cell, the top's registers
+  were clocked about 15 ps after the engines' at FF, and 365 paths from
+  engine outputs into top registers took a hold cell (run leiria_ec_15).
+  With it, the mean clock arrivals of the two levels' registers lie within
+  5 ps of each other at SS and FF.
+
+Both changes move whole branches of the tree. Sign-off times them as any
+other clock path, and flat timing checks the boundary in both directions.
+
 Synthesis gives a clock gate to every set of 8 or more top register bits
 that share an enable, including the enables that read the core reset
 (``if (!rst_n) ... else if (load)``). Registers without an enable (valid

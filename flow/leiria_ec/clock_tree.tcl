@@ -75,6 +75,107 @@ foreach entry $::detached_clock_pins {
   puts [format "cts: %s clocked from %s of %s, %.1f um away" $inst_name [$best getName] $net_name [expr {double($best_distance) / $dbu}]]
 }
 
+# Drive the trunk from the clk port
+# The tree builder puts its first buffer about 98 um up the south channel, so the port's own
+# driver carries that wire, and the root buffer and the buffer at the root are small (run
+# leiria_ec_14: 185 ps at SS from the port to the engines' gates). A strong buffer at the port
+# and stronger cells on the trunk move every sink of clk earlier by the same time, so the
+# balance between the levels and the skew stay as the builder left them.
+set trunk_cell $::env(CLOCK_TRUNK_CELL)
+set trunk_master [[ord::get_db] findMaster $trunk_cell]
+if {$trunk_master eq "NULL"} {
+  utl::error FLW 974 "No cell $trunk_cell for the clock trunk"
+}
+set port_net [$block findNet clk]
+set port_pin [lindex [[$block findBTerm clk] getBPins] 0]
+set trunk_sinks [$port_net getITerms]
+if {[llength $trunk_sinks] != 1} {
+  utl::error FLW 975 "The clk port drives [llength $trunk_sinks] pins, not the tree's root alone"
+}
+set root_pin [lindex $trunk_sinks 0]
+set root [$root_pin getInst]
+if {![regexp {^BUF} [[$root getMaster] getName]]} {
+  utl::error FLW 976 "The clk port drives [[$root getMaster] getName], not a buffer"
+}
+set box [$port_pin getBBox]
+set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+set port_buffer [odb::dbInst_create $block $trunk_master clk_port_buffer]
+set port_buffer_net [odb::dbNet_create $block clk_port_net]
+$port_buffer_net setSigType CLOCK
+[$port_buffer findITerm A] connect $port_net
+[$port_buffer findITerm Y] connect $port_buffer_net
+$root_pin disconnect
+$root_pin connect $port_buffer_net
+$port_buffer setLocation [expr {$port_x - [$trunk_master getWidth] / 2}] [expr {max($port_y, 0) + round(0.27 * $dbu)}]
+$port_buffer setPlacementStatus PLACED
+puts [format "cts: clk_port_buffer (%s) at the clk port, %.1f um below the root %s" $trunk_cell \
+  [expr {double(abs([lindex [$root getLocation] 1] - $port_y)) / $dbu}] [$root getName]]
+
+# Size the trunk up to the cell at the root
+# Walk from the root through single buffers while each drives one buffer, then size the last one,
+# which drives the gates at the root, too.
+set trunk {}
+set cell $root
+while {1} {
+  lappend trunk $cell
+  set output [$cell findITerm Y]
+  set loads {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+  }
+  set next [lindex $loads 0]
+  if {[llength $loads] != 1 || ![regexp {^BUF} [[$next getMaster] getName]]} { break }
+  set cell $next
+}
+if {[llength $trunk] < 2} {
+  # The root drives the tree's branches itself: take the buffer with the engine gates as the last.
+  foreach iterm [[[$root findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      lappend trunk [$iterm getInst]
+      break
+    }
+  }
+}
+foreach cell $trunk {
+  puts [format "cts: trunk cell %s %s -> %s" [$cell getName] [[$cell getMaster] getName] $trunk_cell]
+  $cell swapMaster $trunk_master
+}
+
+# Delay each engine's gated span by one cell
+# The tree builder balances the top's registers against the engines' timing view, and left them
+# about 15 ps after the engines' registers at FF, where release 1.1 had 10 ps. Each engine output
+# into a top register then needed a hold cell (365 of them in run leiria_ec_15). A cell after each
+# engine gate clocks the engines later by its delay, with the gates still at the root.
+if {[info exists ::env(CLOCK_SPAN_CELL)] && $::env(CLOCK_SPAN_CELL) ne ""} {
+  set span_master [[ord::get_db] findMaster $::env(CLOCK_SPAN_CELL)]
+  if {$span_master eq "NULL"} {
+    utl::error FLW 979 "No cell $::env(CLOCK_SPAN_CELL) for the engines' spans"
+  }
+  foreach name $::env(CLOCK_ENGINE_GATES) {
+    set gate [$block findInst $name]
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set loads {}
+    foreach iterm [$gated_net getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    set index [lsearch -exact $::env(CLOCK_ENGINE_GATES) $name]
+    set span_cell [odb::dbInst_create $block $span_master clk_span_buffer_$index]
+    set span_net [odb::dbNet_create $block clk_span_net_$index]
+    $span_net setSigType CLOCK
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $span_net
+    }
+    [$span_cell findITerm A] connect $gated_net
+    [$span_cell findITerm Y] connect $span_net
+    lassign [$gate getLocation] gate_x gate_y
+    $span_cell setLocation [expr {$gate_x + [[$gate getMaster] getWidth]}] $gate_y
+    $span_cell setPlacementStatus PLACED
+    puts "cts: clk_span_buffer_$index ($::env(CLOCK_SPAN_CELL)) after $name, [llength $loads] loads"
+  }
+}
+
 # Read the constraints again over the built tree
 # The port budgets count from the registers' mean clock arrival, which the
 # constraints can find only once the tree exists.

@@ -99,6 +99,10 @@ export CLOCK_WIRE_LAYER = M5
 export CLOCK_MACROS = fakeram7_256x256 fakeram_256x64
 export CLOCK_MACRO_PIN = clk
 export CLOCK_MACRO_DRIVER = BUFx12f_ASAP7_75t_R
+# Cell after each engine gate, which clocks the engines a little later, level with the top's registers
+export CLOCK_SPAN_CELL ?= BUFx4_ASAP7_75t_R
+# Cell at the clk port and on the trunk up to the root
+export CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_R
 export CLOCK_ENGINE_GATES = u_engine_gate0.u_cell u_engine_gate1.u_cell u_engine_gate2.u_cell u_engine_gate3.u_cell
 export MIN_CLK_ROUTING_LAYER = M4
 
