@@ -14,8 +14,9 @@ help-targets:
 	@echo "Target checks:"
 	@echo "  slvt-share            SLVT share of the standard cells at each level, at most $(TARGETS_SLVT_LIMIT)%"
 	@echo "  idle-power            idle standard-cell power of the block against its workload, at most $(TARGETS_IDLE_LIMIT)%"
+	@echo "  idle-power-1100       the same at the 1.1 GHz grade (909 ps)"
 	@echo "  idle-power-engine     the same on the engine alone, with its own testbench"
-	@echo "  flat-timing           setup at slow, hold at slow and fast, both modes, top and engines flat"
+	@echo "  flat-timing           setup at slow, hold at slow and fast, both modes at both grades, top and engines flat"
 	@echo "  sram-idle-clock       no SRAM clock edge in the idle window, after idle-power"
 	@echo "  test-sram-idle-clock  the SRAM clock count on wrong inputs, which must fail"
 	@echo "  hold-buffers          hold buffers of each level, at most $(TARGETS_HOLD_ENGINE_LIMIT) in the engine and $(TARGETS_HOLD_TOP_LIMIT) at the top"
@@ -25,6 +26,7 @@ help-targets:
 	@echo "  power-breakdown       idle and workload power by clock group, level and Vt, and insertion delay at"
 	@echo "                        SS, TT and FF, of the ECO sign-off files (BREAKDOWN_BUILD=folder for another build)"
 	@echo "  test-power-breakdown  the breakdown on wrong inputs, which must fail"
+	@echo "  clock-latency         insertion delay at each level of the tree at SS, TT and FF, from the targets' files"
 	@echo "Each level is taken from sign-off, else from the routed flow, else from placement"
 	@echo "(now: engine $(TARGETS_ENGINE_STAGE), top $(TARGETS_TOP_STAGE); set TARGETS_ENGINE_STAGE or TARGETS_TOP_STAGE to choose)."
 
@@ -148,6 +150,16 @@ idle-power: $(TARGETS_TOP_NETLIST) $(TARGETS_ENGINE_NETLIST) $(TARGETS_TOP_SPEF_
 		$(foreach engine,$(TARGETS_ENGINES),--spef $(engine)=$(TARGETS_ENGINE_SPEF_TYPICAL)) \
 		--libs '$(TARGETS_TYPICAL_LIBS)' --clocks $(TARGETS_CLOCKS) --work $(TARGETS_BUILD)/idle_power_block
 
+# The same at the 1.1 GHz grade, both simulations and the power at 909 ps
+.PHONY: idle-power-1100
+idle-power-1100: $(TARGETS_TOP_NETLIST) $(TARGETS_ENGINE_NETLIST) $(TARGETS_TOP_SPEF_TYPICAL) $(TARGETS_ENGINE_SPEF_TYPICAL)
+	THREADS=$(THREADS) python3 scripts/idle_power.py --level block --limit $(TARGETS_IDLE_LIMIT) \
+		--netlist $(TARGETS_TOP_NETLIST) --netlist $(TARGETS_ENGINE_NETLIST) \
+		--spef top=$(TARGETS_TOP_SPEF_TYPICAL) \
+		$(foreach engine,$(TARGETS_ENGINES),--spef $(engine)=$(TARGETS_ENGINE_SPEF_TYPICAL)) \
+		--libs '$(TARGETS_TYPICAL_LIBS)' --clocks $(TARGETS_CLOCKS) --period-ns 0.909 --sdc sdc/$(TOP)_func_1100.sdc \
+		--work $(TARGETS_BUILD)/idle_power_block_1100
+
 .PHONY: idle-power-engine
 idle-power-engine: $(TARGETS_ENGINE_NETLIST) $(TARGETS_ENGINE_SPEF_TYPICAL)
 	THREADS=$(THREADS) python3 scripts/idle_power.py --level engine --limit $(TARGETS_IDLE_LIMIT) \
@@ -169,7 +181,8 @@ TARGETS_FLAT_ARGUMENTS = --top-netlist $(TARGETS_TOP_NETLIST) --engine-netlist $
 .PHONY: flat-timing
 flat-timing: $(TARGETS_FLAT_INPUTS)
 	THREADS=$(THREADS) python3 scripts/flat_timing.py $(TARGETS_FLAT_ARGUMENTS) --clocks $(TARGETS_CLOCKS) \
-		--sdc func=$(TOP_SDC) --sdc shift=$(TOP_SDC_SHIFT) --work $(TARGETS_BUILD)/flat_timing
+		--sdc func=sdc/$(TOP)_func.sdc --sdc func_1100=sdc/$(TOP)_func_1100.sdc --sdc shift=$(TOP_SDC_SHIFT) \
+		--work $(TARGETS_BUILD)/flat_timing
 
 .PHONY: test-flat-timing
 test-flat-timing: $(TARGETS_FLAT_INPUTS)
@@ -179,6 +192,30 @@ test-flat-timing: $(TARGETS_FLAT_INPUTS)
 .PHONY: targets test-targets
 targets: slvt-share idle-power flat-timing
 test-targets: test-slvt-share test-idle-power test-flat-timing
+
+# Clock insertion delay at each level of the flat block, at SS, TT and FF, from the same files as the
+# targets (sign-off, else routed); with the routed flow's files every corner reads one extraction.
+LATENCY_WORK ?= $(TARGETS_BUILD)/clock_latency
+LATENCY_SDC ?= $(TOP_SDC)
+
+.PHONY: clock-latency
+clock-latency: tools/clock_latency.tcl
+	mkdir -p $(LATENCY_WORK)
+	status=0; \
+	for corner in SS TT FF; do \
+		case $$corner in SS) libs='$(TARGETS_SLOW_LIBS)'; top='$(TARGETS_TOP_SPEF_SLOW)'; engine='$(TARGETS_ENGINE_SPEF_SLOW)';; \
+			TT) libs='$(TARGETS_TYPICAL_LIBS)'; top='$(TARGETS_TOP_SPEF_TYPICAL)'; engine='$(TARGETS_ENGINE_SPEF_TYPICAL)';; \
+			FF) libs='$(TARGETS_FAST_LIBS)'; top='$(TARGETS_TOP_SPEF_FAST)'; engine='$(TARGETS_ENGINE_SPEF_FAST)';; esac; \
+		TARGETS_LIBS="$$libs" TARGETS_TOP_NETLIST=$(abspath $(TARGETS_TOP_NETLIST)) \
+		TARGETS_ENGINE_NETLIST=$(abspath $(TARGETS_ENGINE_NETLIST)) TARGETS_TOP=$(TOP) \
+		TARGETS_TOP_SPEF=$$(realpath $$top) TARGETS_ENGINE_SPEF=$$(realpath $$engine) TARGETS_ENGINES='$(TARGETS_ENGINES)' \
+		TARGETS_SDC=$(abspath $(LATENCY_SDC)) TARGETS_CORNER=$$corner TARGETS_REPORT=$(abspath $(LATENCY_WORK))/latency_$$corner.txt \
+		THREADS=$(THREADS) tools/targets_timer.sh tools/clock_latency.tcl $(LATENCY_WORK)/latency_$$corner.log & \
+	done; \
+	for corner in SS TT FF; do wait -n || status=1; done; \
+	test $$status -eq 0
+	for corner in SS TT FF; do grep -q '^# end ' $(LATENCY_WORK)/latency_$$corner.txt; done
+	cat $(LATENCY_WORK)/latency_SS.txt $(LATENCY_WORK)/latency_TT.txt $(LATENCY_WORK)/latency_FF.txt | grep -v '^#'
 
 # Power and clock breakdown
 # The power of each instance in the idle and workload windows and the clock arrival at each level of
