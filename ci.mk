@@ -92,7 +92,7 @@ ci-all:
 # The engine runs first at each grade, because the top's levels check reads its report, and each ECO
 # after the level that it starts from. SIGNOFF_RELEASE=1 judges the release bars, which compare the
 # figures with those recorded by an earlier run with SIGNOFF_RECORD=1.
-SIGNOFF_OWN_CHECKS ?= arbiter-proof check-floorplan top-check-floorplan slvt-share idle-power sram-idle-clock flat-timing hold-buffers \
+SIGNOFF_OWN_CHECKS ?= arbiter-proof check-floorplan top-check-floorplan slvt-share idle-power idle-power-1100 sram-idle-clock flat-timing hold-buffers \
 	reset-sim reset-sim-netlist scan-sim top-equiv test-top-equiv eco-engine-equiv eco-top-equiv eco-targets views lef-check
 
 .PHONY: signoff

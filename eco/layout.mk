@@ -249,7 +249,7 @@ eco-top-signoff-1100: $(ECO_BUILD)/tree.done $(TOP_ECO_BUILD)/layout.done $(ENGI
 # The threshold-voltage share, idle power and flat timing read the files of the ECO sign-off runs,
 # and the floorplan checks read the ECO DEFs.
 ECO_TARGETS_BUILD := $(BUILD)/targets_eco
-ECO_TARGET_STEPS := slvt-share idle-power sram-idle-clock flat-timing hold-buffers
+ECO_TARGET_STEPS := slvt-share idle-power idle-power-1100 sram-idle-clock flat-timing hold-buffers
 
 .PHONY: eco-targets eco-check-floorplan eco-top-check-floorplan
 eco-targets: eco-check-floorplan eco-top-check-floorplan

@@ -116,6 +116,7 @@ def main():
     parser.add_argument("--clocks", choices=("propagated", "ideal"), default="propagated")
     parser.add_argument("--limit", type=float, default=15.0, help="largest idle share in percent")
     parser.add_argument("--period-ns", default="1.005")
+    parser.add_argument("--sdc", help="functional constraints of the grade, in place of the level's own")
     parser.add_argument("--idle-args", default="+test=idle")
     parser.add_argument("--workload-args", default="+test=workload")
     parser.add_argument("--idle-window", help="START:END in ns, in place of the bench's markers")
@@ -249,7 +250,7 @@ def measure(arguments):
             "TARGETS_SPEFS": " ".join(f"{'-' if instance == 'top' else instance} {Path(path).resolve()}"
                                       for instance, path in spefs),
             "TARGETS_CLOCKS": arguments.clocks,
-            "TARGETS_SDC": str((REPOSITORY / level["sdc"]).resolve()),
+            "TARGETS_SDC": str((REPOSITORY / (arguments.sdc or level["sdc"])).resolve()),
             "TARGETS_SAIF": str(work / f"{test}.saif"),
             "TARGETS_SCOPE": f"bench/{level['bench_top']}/dut",
             "TARGETS_REPORT": str(report),
