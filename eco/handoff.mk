@@ -4,6 +4,8 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := SS TT FF
 handoff_corner = $(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typical,fast))
 HANDOFF_SRAM_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+# Constraints of each grade and mode: func at 995 MHz, func_1100 at 1.1 GHz, shift at both
+HANDOFF_SDC_MODES := func func_1100 shift
 
 .PHONY: help-handoff
 help-handoff:
@@ -14,7 +16,7 @@ help-handoff:
 # Engine
 HANDOFF_ENGINE := $(HANDOFF)/$(ENGINE)
 HANDOFF_ENGINE_FILES := $(addprefix $(HANDOFF_ENGINE)/$(ENGINE),.gds .lef .v \
-	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(ENGINE_MODES),_$(mode).sdc))
+	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_SDC_MODES),_$(mode).sdc))
 
 $(HANDOFF_ENGINE)/$(ENGINE).gds: $(ENGINE_ECO_BUILD)/layout.done
 	mkdir -p $(dir $@)
@@ -47,7 +49,7 @@ $(HANDOFF_ENGINE)/$(ENGINE)_%.sdc: $(ENGINE_ECO_BUILD)/layout.done flow/common/w
 # Block
 HANDOFF_TOP := $(HANDOFF)/$(TOP)
 HANDOFF_TOP_FILES := $(addprefix $(HANDOFF_TOP)/$(TOP),.gds .lef .v \
-	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(TOP_MODES),_$(mode).sdc))
+	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_SDC_MODES),_$(mode).sdc))
 
 $(HANDOFF_TOP)/$(TOP).gds: $(TOP_ECO_BUILD)/layout.done
 	mkdir -p $(dir $@)
