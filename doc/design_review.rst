@@ -15,6 +15,9 @@ held at the root, gates on the top's reset-enabled registers, the engine's
 hold budget from the top's launch) found three more (H1 to H3), and the
 review of the top SRAMs' clock gates two more (H4 and H5). The top's
 last mutant run passed its bars with two mutants alive (I1 and I2).
+Release 2.0's clock plan had two reviews, each by a reader given only the
+requirements and the changed plan: one of a plan with skew on purpose,
+which was dropped, and one of the plan that was built (J1 to J9).
 
 .. list-table::
    :header-rows: 1
@@ -506,3 +509,96 @@ last mutant run passed its bars with two mutants alive (I1 and I2).
        bench's gap stays in ``signoff/pending``.
      - ``make arbiter-proof``, in CI and in the sign-off run's own checks,
        and ``make test-arbiter-proof``
+   * - J1
+     - The engine's minimum input delays (15 ps, 10 ps on ``rst_n``) were
+       derived from release 1.1's top, which launched every engine input
+       at least 32.9 ps after the engine's mean clock at FF. Clocking the
+       engines later takes that margin away: 35 ps later (the dropped
+       plan) leaves ``sym_`` 29.6 ps short, and the built plan's 13 ps at
+       FF leaves it about 4.6 ps short of the 27.5 ps that the engine was
+       closed for.
+     - high
+     - The 35 ps offset was dropped. For the built plan the top's repair
+       pads the top-to-engine paths against the engine's timing view,
+       whose hold arcs hold the engine's own need at each pin, and flat
+       timing at FF checks the whole path. The earliest arrivals are
+       measured again on the 2.0 layouts (``make boundary-budget``) and
+       the engine's minimum delays are derived from them in the
+       specification.
+     - ``make flat-timing`` (hold at SS and FF, both modes, both grades)
+       and ``make boundary-budget``
+   * - J2
+     - The capture registers of ``sym_`` and ``m_axis_tready`` built 30 ps
+       ahead of the tree: each then launches 30 ps early into its next
+       stage, whose hold takes the cells back, and a register 30 ps off the
+       mean leaves 15 ps of the 45 ps that the sign-off allows at 909 ps.
+     - medium
+     - Dropped with the rest of the skew on purpose, after trial A of run
+       leiria_ec_15 gave 1,313 hold buffers instead of 1,152.
+     - run leiria_ec_15
+   * - J3
+     - The plan gave intended shifts (18 ps earlier everywhere), where the
+       measured arrivals moved the top's registers 5 ps later and the
+       engines' 17 ps later at SS against release 1.1. A rebuild could also
+       let the tree builder balance the top against the added cell.
+     - low
+     - The specification gives the measured mean arrivals at SS and FF.
+       The cell is put in by the tree stage's hook after the tree is
+       built, so the builder never balances against it, and every rebuild
+       does the same: the rebuild at 8 threads repeated the trial at 6
+       threads (908 hold buffers, +19.3 ps at 909 ps).
+     - ``make clock-latency``, ``make hold-buffers``
+   * - J4
+     - Taken from the ``clk`` port edge, the output budgets of ``m_axis_``
+       would fail by far (563 ps of insertion plus clock to output against
+       475 ps at 995 MHz).
+     - low
+     - No change: every port budget counts from the mean clock arrival at
+       the level's registers (``at_mean_arrival`` in each SDC), which the
+       specification says under both grades.
+     - sign-off ``sdc`` and ``slack`` at both grades
+   * - J5
+     - The rule that registers on port paths sit within 5% of the period of
+       the mean arrival gives 50.25 ps at 995 MHz and 45.45 ps at 1.1 GHz,
+       so one layout could pass one grade and fail the other.
+     - low
+     - Each grade's configuration applies its own period, so the layout
+       must pass the tighter one. Run leiria_ec_14 measured 39.4 ps.
+     - sign-off ``clocks`` of ``leiria_ec_1100``
+   * - J6
+     - The engines 13 ps later at FF and SS cost the engine-to-top paths
+       that much setup at 909 ps, on the 256-bit save bus across the strip.
+     - medium
+     - No change. The placed class had +326 ps, and flat setup at SS
+       times the whole path at both grades.
+     - ``make flat-timing`` (setup at SS, ``func_1100``)
+   * - J7
+     - A stopped engine restarts when a word lands in the top's boundary
+       register. The gate must open for the next edge, so its enable must
+       read that register's valid directly, and the 4-cycle tail must cover
+       the round trip of ``st_idle``.
+     - low
+     - No change in 2.0: the enable reads the boundary registers' valid
+       bits, as the specification says under Engine clock enables. The
+       added cell after the gate changes no enable.
+     - block bench runs test=gaps, test=stalls and test=idle
+   * - J8
+     - The core reset asserts through its synchronizer at once, and clock
+       gates whose enables read it can change their enable in any phase
+       of the clock, which could give a short pulse on a gated clock.
+     - medium
+     - Not changed in 2.0, and not reworked here. The gates' latches hold
+       the enable while the clock is high, which limits the hazard to an
+       enable that falls as the clock falls. Listed among the README's
+       weaknesses.
+     - four-state reset simulation (``make reset-sim``); no test asserts
+       ``rst_n`` in each clock phase
+   * - J9
+     - The port buffer and the larger trunk cells never stop, and scan
+       shift opens the SRAMs' clock gates, so the top's SRAMs take edges
+       with ``ce`` from shifting flops.
+     - low
+     - The idle share is measured again at both grades. The SRAMs are not
+       part of the scan test, and their contents after a shift are not
+       kept, which the integration notes say.
+     - ``make idle-power``, ``make idle-power-1100``

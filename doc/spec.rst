@@ -65,6 +65,44 @@ clock     port      period             domain
                                        to ``clk``
 ========= ========= ================== ===========================================
 
+Speed grades
+~~~~~~~~~~~~
+
+One layout of each level serves two speed grades, which differ only in the
+period of ``clk``. The layouts are built to the 1.1 GHz grade's
+constraints, the tighter of the two, and each grade has its own sign-off
+configurations, which judge the same layout files:
+
+========================= ====================== ===================================
+item                      995 MHz grade          1.1 GHz grade
+========================= ====================== ===================================
+``clk`` period            1,005 ps               909 ps
+functional constraints    ``*_func.sdc``         ``*_func_1100.sdc``
+configurations            ``tile_engine``,       ``tile_engine_1100``,
+                          ``leiria_ec``,         ``leiria_ec_1100``,
+                          ``*_eco``              ``*_eco_1100``
+``sym_`` in and out       450 ps                 408 ps
+``m_axis_`` out, and      500 ps                 453 ps
+``m_axis_tready`` in
+engine boundary, outside  603 ps                 545 ps
+the engine
+throughput, engine /      497.5 / 1,990 Msym/s   550 / 2,200 Msym/s
+block
+SRAM power for IR (mW),   5.0 / 8.0 / 3.0        5.53 / 8.85 / 3.32
+256x128 / 256x256 /
+256x64
+========================= ====================== ===================================
+
+The tokenizer and the DMA run on the core clock, so the top's port budgets
+keep the same share of the cycle at both grades (44.8% on ``sym_`` and
+49.8% on ``m_axis_``), rounded up to the next picosecond. The engine's
+boundary budget keeps the 60/40 split of the cycle, as derived under
+Engine boundary below, at both grades. ``hclk`` (2.5 ns), the AHB budgets
+(1.0 ns), scan shift (10 ns), the uncertainty and the static-drop shares
+are the same at both grades. Throughput is one symbol every two cycles
+per engine, so it scales with the clock. The testbenches take the period
+as ``+period_ns``, and the 1.1 GHz configurations run them at 0.909 ns.
+
 There are two modes. In ``func``, both clocks run at their own periods, and
 ``scan_en`` and ``test_mode`` are held at 0 by case analysis. In ``shift``,
 ``scan_en`` and ``test_mode`` are 1 and both clocks run at 10 ns. The clock
