@@ -30,3 +30,6 @@ tile_engine_08,2026-12-24,tile_engine,release,39.3,0.0,1.1,6,0,2227.6,13a3bdc,re
 leiria_ec_13,2026-12-24,leiria_ec,release,14.3,0.0,3.4,10,0,3883.6,13a3bdc,release 1.1 from a clean clone; repeats leiria_ec_12; all 17 own checks pass on frozen and ECO layouts; SIGNOFF PASS under --release; mutants of the arbiter pointer and the flush constant survive
 tile_engine_eco_03,2026-12-24,tile_engine,release,39.3,0.0,1.2,,0,2227.6,13a3bdc,release 1.1; ECO engine repeats tile_engine_eco_02; SIGNOFF PASS under --release
 leiria_ec_eco_03,2026-12-24,leiria_ec,release,15.1,0.0,3.4,,0,3884.7,13a3bdc,release 1.1; ECO top repeats leiria_ec_eco_02; idle 11.68%; SIGNOFF PASS under --release
+tile_engine_09,2026-12-24,tile_engine,partial,42.4,0.0,2.2,,,2272.9,8bce638,first engine built at 909 ps; timing groups only; +128.5 ps at 1005 ps and +42.4 ps at 909 ps; 368 hold buffers; bench 550.06 Msym/s at 909 ps
+leiria_ec_14,2026-12-24,leiria_ec,partial,41.4,0.0,2.0,,,4146.8,8bce638,first top built at 909 ps; timing groups only; +90.4 ps at 1005 ps and +41.4 ps at 909 ps; 1152 hold buffers over the 1000 of release 1.1
+leiria_ec_15,2026-12-24,leiria_ec,route,19.3,0.0,4.7,,,,f4af0dc,clock-tree trials A to F at 909 ps from the flow's extraction; E kept: port buffer and a cell after each engine gate; 908 hold buffers
