@@ -2,7 +2,8 @@ Leiria-EC integration notes
 ===========================
 
 Leiria-EC is the AV1 entropy encoder of one 8K60 stream, a hard block in
-ASAP7 with a 995 MHz core clock. Your chip carries one block per stream.
+ASAP7 with a 995 MHz core clock, and a 1.1 GHz speed grade of the same
+layout. Your chip carries one block per stream.
 The block takes four symbol streams from the tokenizer at its west edge and
 sends coded tiles to the DMA at its east edge, and firmware drives it over
 AHB-Lite at its north edge. The ports, registers and the outcome of every
@@ -29,6 +30,10 @@ south        ``clk``, ``rst_n``, ``scan_en``,             M5      4.0 ns on ``sc
              ``scan_out[19:0]``
 ============ ============================================ ======= ===============================
 
+The budgets above are those of the 995 MHz grade. At 1.1 GHz (909 ps) the
+``sym_`` budgets are 408 ps and the ``m_axis_`` budgets 453 ps, the same
+share of the cycle, and the ``hclk`` and scan budgets are unchanged.
+
 The pins of the west and east edges lie within the height of the block's
 central strip, and those of the north and south edges at the block's two
 channels, near the middle of each edge. The exact positions are in the
@@ -43,8 +48,9 @@ Clocks and resets
 =========== ================================ =====================================
 port        clock or reset                   notes
 =========== ================================ =====================================
-``clk``     995 MHz (1.005 ns)               the core, with four gated engine
-                                             trees rooted in the block
+``clk``     995 MHz (1.005 ns), or           the core, with four gated engine
+            1.1 GHz (909 ps) in the faster   trees rooted in the block
+            grade
 ``hclk``    400 MHz (2.5 ns)                 AHB-Lite, asynchronous to ``clk``
 ``rst_n``   ``clk`` domain, active low,      at least 16 ``clk`` cycles, with
             asserted asynchronously          ``clk`` running
@@ -63,6 +69,10 @@ running frame and withdraws a beat that waits for ``m_axis_tready``, so
 assert it only with the DMA stopped or reset with it. In functional mode
 tie ``scan_en`` and ``test_mode`` to 0. In scan test, ``test_mode`` 1 takes
 both resets straight from their pins, and both clocks run at 10 ns.
+
+The SRAMs are not part of the scan test. Scan shift opens their clock
+gates, so a shift leaves their contents undefined, and the CDF store must
+be written again after scan test.
 
 The block has 20 scan chains. Chains 0 to 15 are the four chains of each
 engine (chain 4e + c is chain c of engine e), chains 16 to 18 hold the
@@ -96,9 +106,14 @@ Liberty       timing models at SS (0.63 V, 100 C), TT and FF, one file per
 netlist       Verilog after routing, with the scan chains
 SPEF          extracted parasitics, one file per corner. The kit has one set of
               extraction rules, so the three files hold the same wires.
-SDC           the constraints of each mode (``func``, ``shift``), with the port
+SDC           the constraints of each grade and mode (``func`` at 995 MHz,
+              ``func_1100`` at 1.1 GHz, ``shift`` at both), with the port
               budgets resolved to the registers that they count from
 ============= =====================================================================
+
+Both grades use the same GDS, LEF, netlist, SPEF and Liberty views, which
+hold no clock period. Time the block with the SDC of the grade that your
+chip runs.
 
 The SRAM macros have typical timing views only, so every timing figure
 that rests on them, in the Liberty views too, is an estimate. The
@@ -133,7 +148,8 @@ is outside this budget.
 
 The SRAM power in the analysis is an estimate at 995 MHz: 5 mW per engine
 SRAM, 8 mW per store SRAM and 3 mW per staging SRAM, 124 mW for the 24
-macros. The block's power at the sustained workload and at idle is given
+macros. The 1.1 GHz grade's analysis scales them to 5.53, 8.85 and 3.32 mW,
+137 mW in all. The block's power at the sustained workload and at idle is given
 in the README's results table. The idle power (engines drained, clock
 running) must stay within 15% of the sustained-workload figure.
 

@@ -656,9 +656,33 @@ miss. On the rebuilt tree of release 1.1 the earliest arrivals at FF are
 32.9 ps (``sym_``), 38.0 ps (``ld_``), 45.8 ps (``sv_req``), 41.0 ps
 (``bs_ready``) and 35.6 ps (``rst_n``), which leaves 5.4 ps or more.
 
+At 1.1 GHz the engine's constraints put 545 ps outside its ports (60% of
+909 ps), and the top's part of each boundary path gets 364 ps (40%) with
+the remaining 20% for the strip's wires, as at 995 MHz. The engine's
+placed inputs and outputs keep +171.7 and +70.7 ps of setup at 909 ps
+(run leiria_ec_14), and flat timing at SS times the whole path at both
+grades.
+
+Release 2.0 clocks the engines about 13 ps later at FF against the top's
+registers than release 1.1 did (see Clock). On the recorded 2.0 layouts
+the earliest arrivals at FF, after the engine's mean register clock
+arrival and including the top's driver, are 27.7 ps on ``sym_``, 15.9 ps
+on ``ld_``, 58.3 ps on ``sv_req``, 36.1 ps on ``bs_ready`` and 19.2 ps on
+``rst_n`` (``make boundary-budget``). Against the 12.5 ps of the driving
+cell, the ``ld_`` inputs leave 3.4 ps and ``rst_n`` 6.7 ps, under the
+minimum delays above, so those two minimum delays no longer hold for
+this layout. Every such path still meets hold flat at FF, with at least
+34.9 ps at the engine's first cell, because the top's repair pads the
+boundary against the engine's timing view. The minimum delays are to be
+derived again from these arrivals (0 ps on ``ld_``, 5 ps on ``rst_n``)
+and the engine repaired to them, which ``signoff/pending`` lists.
+
 The top's own ports carry the budgets of the chip: 450 ps of input and
 output delay on ``sym_``, 500 ps on ``m_axis_`` outputs and on
-``m_axis_tready``, and 1.0 ns on ``s_ahb_`` and ``irq`` against ``hclk``.
+``m_axis_tready``, and 1.0 ns on ``s_ahb_`` and ``irq`` against ``hclk``,
+and at 1.1 GHz 408 ps on ``sym_`` and 453 ps on ``m_axis_``. Every port
+budget, maximum and minimum, counts from the mean clock arrival at the
+level's registers.
 
 
 RTL freeze
