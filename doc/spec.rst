@@ -674,8 +674,8 @@ minimum delays above, so those two minimum delays no longer hold for
 this layout. Every such path still meets hold flat at FF, with at least
 34.9 ps at the engine's first cell, because the top's repair pads the
 boundary against the engine's timing view. The minimum delays are to be
-derived again from these arrivals (0 ps on ``ld_``, 5 ps on ``rst_n``)
-and the engine repaired to them, which ``signoff/pending`` lists.
+derived again from these arrivals (3 ps on data, 5 ps on ``rst_n``) and
+the engine repaired to them, which ``signoff/pending`` lists.
 
 The top's own ports carry the budgets of the chip: 450 ps of input and
 output delay on ``sym_``, 500 ps on ``m_axis_`` outputs and on

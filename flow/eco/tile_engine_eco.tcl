@@ -133,23 +133,39 @@ note "sym_valid [$symbol_valid getName], reset_n [$reset_n getName], both [$vali
 
 # Find the write-back and forward enable
 # Synthesis merges writeback_enable and forward_enable into one net, lane_valid AND
-# lane_update, and write_pending loads it with reset_n.
+# lane_update, as a NOR2 of the two registers' QN, and write_pending loads it through an
+# AND2 whose other input is reset_n, or reset_n AND lane_valid, which the enable implies.
 set pending_load [[[register {u_path.write_pending$*}] findITerm D] getNet]
 lassign [gate_of $pending_load] master inputs
-set enable ""
-foreach net $inputs {
-    if {![is_reset_n $net]} {
-        set enable $net
-    }
-}
-if {![string match AND2* $master] || $enable eq ""} {
-    utl::error FLW 984 "The load of write_pending is not reset_n AND an enable"
-}
-lassign [gate_of $enable] master inputs
 set lane_valid [[[register {u_path.lane_valid$*}] findITerm QN] getNet]
 set lane_update [[[register {u_path.lane_update$*}] findITerm QN] getNet]
-if {![string match NOR2* $master] || [lsort $inputs] ne [lsort [list $lane_valid $lane_update]]} {
-    utl::error FLW 985 "The enable [$enable getName] is not lane_valid AND lane_update"
+proc is_lane_valid {net} {
+    lassign [source_of $net] kind driver inverted
+    expr {$kind eq "pin" && [$driver getNet] eq $::lane_valid && $inverted}
+}
+proc is_reset_term {net} {
+    if {[is_reset_n $net]} {
+        return 1
+    }
+    lassign [gate_of $net] master inputs
+    if {![string match AND2* $master] || [llength $inputs] != 2} {
+        return 0
+    }
+    lassign $inputs first second
+    expr {([is_reset_n $first] && [is_lane_valid $second]) || ([is_reset_n $second] && [is_lane_valid $first])}
+}
+set enable ""
+set reset_term ""
+foreach net $inputs {
+    lassign [gate_of $net] enable_master enable_inputs
+    if {[string match NOR2* $enable_master] && [lsort $enable_inputs] eq [lsort [list $lane_valid $lane_update]]} {
+        set enable $net
+    } elseif {[is_reset_term $net]} {
+        set reset_term $net
+    }
+}
+if {![string match AND2* $master] || $enable eq "" || $reset_term eq ""} {
+    utl::error FLW 984 "The load of write_pending is not lane_valid AND lane_update AND reset_n"
 }
 
 # Check that the enable reaches only the write-back and forward registers
@@ -187,7 +203,9 @@ foreach iterm [end_loads $enable] {
 }
 note "enable [$enable getName], [llength [$enable getITerms]] pins, clock gates of $gated write_row and write_data registers"
 
-# Choose the spare group nearest the nets that the change joins
+# Choose the spare group nearest the input register
+# The new flag loads from sym_valid's register load and sym_data[21], which leave little of
+# the 909 ps cycle after the port's budget, so the flop and its gates go beside that register.
 proc location_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -200,7 +218,7 @@ set best 0
 for {set index 0} {[$block findInst "spare_${index}_tie"] ne "NULL"} {incr index} {
     lassign [[$block findInst "spare_${index}_tie"] getLocation] x y
     set distance 0
-    foreach net [list $enable $valid_load $symbol_valid $reset_n] {
+    foreach net [list $valid_load $symbol_valid $reset_n] {
         lassign [location_of $net] net_x net_y
         incr distance [expr {abs($x - $net_x) + abs($y - $net_y)}]
     }
@@ -233,9 +251,22 @@ proc spare {group pattern} {
 set flop [spare $group DFFHQN*]
 set hold_gate [spare $group NOR2*]
 set load_gate [spare $group AO22*]
-set enable_gate [spare $group AND2*]
+# Take the gate of the enable from the group nearest the enable, because at 909 ps the
+# enable of 265 clock gates has no time for a detour to the group of the input register.
+set enable_group ""
+set best 0
+for {set index 0} {[$block findInst "spare_${index}_tie"] ne "NULL"} {incr index} {
+    lassign [[$block findInst "spare_${index}_tie"] getLocation] x y
+    lassign [location_of $enable] net_x net_y
+    set distance [expr {abs($x - $net_x) + abs($y - $net_y)}]
+    if {$enable_group eq "" || $distance < $best} {
+        set enable_group $index
+        set best $distance
+    }
+}
+set enable_gate [spare $enable_group AND2*]
 set port_buffer [spare $group BUF*]
-note "spare group $group: flop [$flop getName], NOR2 [$hold_gate getName], AO22 [$load_gate getName], AND2 [$enable_gate getName], BUF [$port_buffer getName]"
+note "spare group $group: flop [$flop getName], NOR2 [$hold_gate getName], AO22 [$load_gate getName], BUF [$port_buffer getName]; group $enable_group: AND2 [$enable_gate getName]"
 
 # Start the routing session of the edits
 global_route -start_incremental
@@ -346,7 +377,19 @@ if {$missed} {
     }
     global_route -start_incremental
     estimate_parasitics -global_routing
+
+    # Keep every frozen cell as it is, so that repair can only add buffers
+    set untouched {}
+    foreach inst $locked {
+        if {![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend untouched $inst
+        }
+    }
     repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -hold_missed_only
+    foreach inst $untouched {
+        $inst setDoNotTouch 0
+    }
     foreach inst $locked {
         $inst setPlacementStatus LOCKED
     }
