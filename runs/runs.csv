@@ -33,3 +33,9 @@ leiria_ec_eco_03,2026-12-24,leiria_ec,release,15.1,0.0,3.4,,0,3884.7,13a3bdc,rel
 tile_engine_09,2026-12-24,tile_engine,partial,42.4,0.0,2.2,,,2272.9,8bce638,first engine built at 909 ps; timing groups only; +128.5 ps at 1005 ps and +42.4 ps at 909 ps; 368 hold buffers; bench 550.06 Msym/s at 909 ps
 leiria_ec_14,2026-12-24,leiria_ec,partial,41.4,0.0,2.0,,,4146.8,8bce638,first top built at 909 ps; timing groups only; +90.4 ps at 1005 ps and +41.4 ps at 909 ps; 1152 hold buffers over the 1000 of release 1.1
 leiria_ec_15,2026-12-24,leiria_ec,route,19.3,0.0,4.7,,,,f4af0dc,clock-tree trials A to F at 909 ps from the flow's extraction; E kept: port buffer and a cell after each engine gate; 908 hold buffers
+tile_engine_10,2026-12-24,tile_engine,signoff,128.5,0.0,2.2,4,0,2231.4,eb7ad17,recorded at 995 MHz on the layout built for 909 ps; SIGNOFF PASS
+tile_engine_1100_01,2026-12-24,tile_engine,signoff,42.4,0.0,2.2,4,0,2231.4,eb7ad17,recorded at 1.1 GHz; bench 550.06 Msym/s; drop 0.60%; SIGNOFF PASS
+leiria_ec_16,2026-12-24,leiria_ec,signoff,71.7,0.0,2.3,20,0,4108.4,eb7ad17,recorded at 995 MHz; 908 hold buffers; idle 12.003% over the 12% aim; SIGNOFF PASS
+leiria_ec_1100_01,2026-12-24,leiria_ec,signoff,22.7,0.0,2.3,20,0,4108.4,eb7ad17,recorded at 1.1 GHz; bench 2200.22 Msym/s; drop 2.18%; idle 11.95%; SIGNOFF PASS
+tile_engine_eco_04,2026-12-24,tile_engine,eco,74.8,0.0,2.2,,0,2232.2,3f9b623,engine ECO on the 2.0 layout; 6 buffers added by repair; SIGNOFF PASS at 995 MHz
+tile_engine_eco_1100_01,2026-12-24,tile_engine,eco,36.8,0.0,2.2,,0,2232.2,3f9b623,engine ECO on the 2.0 layout; SIGNOFF PASS at 1.1 GHz; the top's ECO script stops on the 909 ps netlist (open)
