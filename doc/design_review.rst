@@ -514,17 +514,19 @@ which was dropped, and one of the plan that was built (J1 to J9).
        derived from release 1.1's top, which launched every engine input
        at least 32.9 ps after the engine's mean clock at FF. Clocking the
        engines later takes that margin away: 35 ps later (the dropped
-       plan) leaves ``sym_`` 29.6 ps short, and the built plan's 13 ps at
-       FF leaves it about 4.6 ps short of the 27.5 ps that the engine was
-       closed for.
+       plan) leaves ``sym_`` 29.6 ps short. On the built plan's recorded
+       layouts the earliest arrivals at FF are 27.7 ps on ``sym_``,
+       15.9 ps on ``ld_`` and 19.2 ps on ``rst_n``, against the 27.5 and
+       22.5 ps that the engine was closed for.
      - high
      - The 35 ps offset was dropped. For the built plan the top's repair
        pads the top-to-engine paths against the engine's timing view,
        whose hold arcs hold the engine's own need at each pin, and flat
        timing at FF checks the whole path. The earliest arrivals are
-       measured again on the 2.0 layouts (``make boundary-budget``) and
-       the engine's minimum delays are derived from them in the
-       specification.
+       measured on the 2.0 layouts (``make boundary-budget``), flat hold
+       at FF passes with at least 34.9 ps at the engine's first cell, and
+       the engine's minimum delays are to be derived again and repaired
+       to (``signoff/pending``, trial in run leiria_ec_16).
      - ``make flat-timing`` (hold at SS and FF, both modes, both grades)
        and ``make boundary-budget``
    * - J2
