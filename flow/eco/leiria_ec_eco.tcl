@@ -54,7 +54,7 @@ proc plain {name} {
 proc register {pattern} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[regexp $pattern [plain [$inst getName]]]} {
+        if {[regexp $pattern [plain [$inst getName]]] && [$inst findITerm CLK] ne "NULL"} {
             lappend found $inst
         }
     }
@@ -196,6 +196,42 @@ set write_28 [register {^u_registers\.wdata\[28\]\$}]
 set bank_gate [driver [pin_net $config_bank D]]
 expect $bank_gate AO* "The load of u_registers.init_bank"
 set bank_pins [load_pins $bank_gate [list $config_bank $write_28]]
+
+# Find a hold term merged with the write decode
+# Synthesis may hold the value through a NOR2 of the register's QN and the write decode, which
+# is the value while no write is decoded. The new bit then takes a NOR2 of its own QN and the
+# same decode on that pin.
+set merged_hold_pin ""
+set merged_hold_decode ""
+if {![dict exists $bank_pins [plain [$config_bank getName]]]} {
+    foreach iterm [$bank_gate getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set source [source_of [$iterm getNet]]
+        set inst [[ord::get_db_block] findInst [lindex $source 0]]
+        if {$inst eq "NULL" || [lindex $source 2] != 0 || ![string match NOR2* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set others {}
+        set from_register 0
+        foreach input [$inst getITerms] {
+            if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+                continue
+            }
+            if {[lrange [source_of [$input getNet]] 0 2] eq [list [plain [$config_bank getName]] QN 0]} {
+                set from_register 1
+            } else {
+                lappend others [$input getNet]
+            }
+        }
+        if {$from_register && [llength $others] == 1} {
+            set merged_hold_pin [[$iterm getMTerm] getName]
+            set merged_hold_decode [lindex $others 0]
+            dict lappend bank_pins [plain [$config_bank getName]] $merged_hold_pin
+        }
+    }
+}
 if {![dict exists $bank_pins [plain [$config_bank getName]]]} {
     utl::error FLW 962 "The hold term of FRAME_CONFIG: [$bank_gate getName] takes no value of u_registers.init_bank"
 }
@@ -372,6 +408,9 @@ proc spare {pattern} {
     utl::error FLW 973 "No free spare $pattern is left"
 }
 set config_flop [spare DFFHQN*]
+if {$merged_hold_pin ne ""} {
+    set hold_nor [spare NOR2*]
+}
 set config_inverter [spare INV*]
 set write_inverter [spare NOR2*]
 set held_gate [spare OA22*]
@@ -486,6 +525,11 @@ proc connect_copy {copy original replaced output} {
 set replaced [dict create]
 foreach pin $config_held_pins {
     dict set replaced $pin $config_value
+}
+if {$merged_hold_pin ne ""} {
+    set config_held [new_net disable_cdf_update_held]
+    connect_pins $hold_nor [list A $config_n B $merged_hold_decode Y $config_held]
+    dict set replaced $merged_hold_pin $config_held
 }
 foreach pin $config_written_pins {
     dict set replaced $pin $write_29
