@@ -50,9 +50,19 @@ The top's ECO stopped as well. Its script copies the load gate of
 ``u_registers.init_bank`` for the new FRAME_CONFIG bit, and expects that
 gate to take the register's value straight from its QN. At 909 ps
 synthesis feeds the hold term through a NOR2 with the write decode
-(``AO32 _23476_``), so the script stops (FLW-0962) and ``leiria_ec_eco``
-and ``leiria_ec_eco_1100`` were neither built nor signed off. The item is
-open in ``signoff/pending``.
+(``AO32 _23476_``), so the script stopped (FLW-0962). It now gives the new
+bit a spare NOR2 of its own QN and the same decode, and it finds registers
+among clocked cells only, because a tie cell now shares the name of
+``u_core_reset.stage2``. The top's ECO then routed with 5 new cells and
++9.7 ps at SS and 909 ps, and its sign-off at 995 MHz passed (run
+leiria_ec_eco_04)::
+
+   SIGNOFF PASS leiria_ec_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+   figures: setup_slack_ns=0.072128 hold_slack_ns=0.002315 power_mw=198.592
+
+The sign-off of ``leiria_ec_eco_1100`` had not finished when this work
+stopped, and the own checks on the ECO layouts did not run. Both are open
+in ``signoff/pending``.
 
 Own checks
 ----------
@@ -71,12 +81,11 @@ pins::
    908 hold buffers (314 HB2xp67_ASAP7_75t_R, 233 HB1xp67_ASAP7_75t_R, ...), pass, limit 1000
    LEF CHECK PASSED: leiria_ec in leiria_ec_frozen.lef matches tests/cases/lef/leiria_ec.pins
 
-The record now holds release 2.0's figures for six configurations. The
+The record now holds release 2.0's figures for seven configurations. The
 bench figures did not move with the flush tiles of block case
 ``update_reuse`` and engine case ``flush_round``, which run outside the
 workload. The setup slack, hold slack, cells, area, power and wire length
-moved with the 909 ps layouts. The ``leiria_ec_eco`` rows are still
-release 1.1's.
+moved with the 909 ps layouts.
 
 1.1 against 2.0
 ---------------
@@ -85,7 +94,7 @@ release 1.1's.
 Figure                                 1.1                 2.0 at 995 MHz      2.0 at 1.1 GHz
 =====================================  ==================  ==================  ==================
 Setup slack, SS, engine / top          +39.3 / +14.3 ps    +128.5 / +71.7 ps   +42.4 / +22.7 ps
-Setup slack, SS, engine's ECO          +39.3 ps            +74.8 ps            +36.8 ps
+Setup slack, SS, ECO, engine / top     +39.3 / +15.1 ps    +74.8 / +72.1 ps    +36.8 ps / open
 Hold slack, FF, engine / top           +1.1 / +3.4 ps      +2.2 / +2.3 ps      +2.2 / +2.3 ps
 Flat setup, SS / hold, FF              +20.7 / +0.8 ps     +73.1 / +1.6 ps     +24.1 / +1.6 ps
 Static drop, engine / top              0.44% / 1.97%       0.55% / 1.97%       0.60% / 2.18%

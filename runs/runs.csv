@@ -39,3 +39,4 @@ leiria_ec_16,2026-12-24,leiria_ec,signoff,71.7,0.0,2.3,20,0,4108.4,eb7ad17,recor
 leiria_ec_1100_01,2026-12-24,leiria_ec,signoff,22.7,0.0,2.3,20,0,4108.4,eb7ad17,recorded at 1.1 GHz; bench 2200.22 Msym/s; drop 2.18%; idle 11.95%; SIGNOFF PASS
 tile_engine_eco_04,2026-12-24,tile_engine,eco,74.8,0.0,2.2,,0,2232.2,3f9b623,engine ECO on the 2.0 layout; 6 buffers added by repair; SIGNOFF PASS at 995 MHz
 tile_engine_eco_1100_01,2026-12-24,tile_engine,eco,36.8,0.0,2.2,,0,2232.2,3f9b623,engine ECO on the 2.0 layout; SIGNOFF PASS at 1.1 GHz; the top's ECO script stops on the 909 ps netlist (open)
+leiria_ec_eco_04,2026-12-24,leiria_ec,eco,72.1,0.0,2.3,,0,4109.1,ef4b061,top ECO on the 2.0 layout after the script's fix; 5 new cells; SIGNOFF PASS at 995 MHz; leiria_ec_eco_1100 unfinished

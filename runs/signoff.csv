@@ -37,19 +37,19 @@ leiria_ec_eco,bench_cycles,128061
 leiria_ec_eco,bench_idle_end_ns,134912
 leiria_ec_eco,bench_idle_start_ns,130892
 leiria_ec_eco,bench_msymbols_per_s,1990.05
-leiria_ec_eco,cell_area_um2,3884.71
+leiria_ec_eco,cell_area_um2,4109.05
 leiria_ec_eco,core_area_um2,28315.2
 leiria_ec_eco,die_area_um2,74614.3
 leiria_ec_eco,excepted_endpoints,2492
 leiria_ec_eco,exceptions,18
-leiria_ec_eco,hold_slack_ns,0.00344
+leiria_ec_eco,hold_slack_ns,0.002315
 leiria_ec_eco,max_delays_ns,5.005
 leiria_ec_eco,period_ns,1.005
-leiria_ec_eco,power_mw,198.503
-leiria_ec_eco,setup_slack_ns,0.015065
-leiria_ec_eco,synth_cells,22532
+leiria_ec_eco,power_mw,198.592
+leiria_ec_eco,setup_slack_ns,0.072128
+leiria_ec_eco,synth_cells,24606
 leiria_ec_eco,timed_endpoints,30024
-leiria_ec_eco,wire_length_um,558513
+leiria_ec_eco,wire_length_um,578455
 tile_engine,bench_cycles,5092
 tile_engine,bench_idle_end_ns,5945.08
 tile_engine,bench_idle_start_ns,1925.08
