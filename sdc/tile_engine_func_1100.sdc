@@ -28,11 +28,13 @@ set outside [at_mean_arrival clk]
 set budget 545
 
 # Earliest inputs from the top's launch
-# Flat timing of release 1.0 gave each data input at least 33 ps after the mean at FF, and rst_n
-# 24.5 ps, including the top's driver. The driving cell below adds about 12.5 ps, so 15 ps and 10 ps
-# leave about 5 and 2 ps of that for the top's layout to move, and flat timing checks the rest.
-set earliest 15
-set earliest_reset 10
+# On the 2.0 layouts (run leiria_ec_16) the top's earliest arrivals at FF, after the engine's mean
+# register clock, were 15.9 ps on ld_ and 19.2 ps on rst_n, including the top's driver, because the
+# engines are now clocked level with the top. The driving cell below adds about 12.5 ps, so 3 ps and
+# 5 ps leave about 0.4 and 1.7 ps of those arrivals for the top's layout to move, and flat timing
+# checks the rest.
+set earliest 3
+set earliest_reset 5
 
 # Reset
 set_input_delay {*}$outside -max $budget [get_ports rst_n]

@@ -29,8 +29,8 @@ set budget 6000
 
 # Earliest inputs from the top's launch
 # The top's registers launch these inputs in shift as in the functional mode.
-set earliest 15
-set earliest_reset 10
+set earliest 3
+set earliest_reset 5
 
 # Reset
 set_input_delay {*}$outside -max $budget [get_ports rst_n]
