@@ -32,7 +32,7 @@ set_register_policy keep
 set_keep_registers
 
 # Gate clocks with the library cell
-set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits $::env(SYNTH_GATING_MIN_BITS)
 
 # Read the sources
 set files {}

@@ -45,6 +45,13 @@ define tool_versions
 	@$(EQUIV) --version | head -1
 endef
 
+# Smallest register set that gets a clock gate, by top module
+# A gate's clock pin loads the tree as much as about five register clock pins, and at the top most
+# registers hold their value in the idle window, so small sets there cost more clock power than
+# they save (run leiria_ec_17).
+GATING_MIN_BITS_leiria_ec := 16
+GATING_MIN_BITS_DEFAULT := 8
+
 # Synthesize a level
 #   $(1) top module  $(2) source list file  $(3) SDC  $(4) output folder
 #   $(5) macro Liberty files  $(6) black-box modules  $(7) top parameters (NAME=VALUE)
@@ -55,6 +62,7 @@ define synthesize
 	SYNTH_TOP='$(strip $(1))' SYNTH_SOURCES='$(abspath $(2))' SYNTH_SDC='$(abspath $(3))' \
 	SYNTH_OUT='$(abspath $(4))' SYNTH_MACRO_LIBS='$(strip $(5))' SYNTH_BLACKBOXES='$(strip $(6))' \
 	SYNTH_PARAMETERS='$(strip $(7))' SYNTH_THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	SYNTH_GATING_MIN_BITS=$(or $(GATING_MIN_BITS_$(strip $(1))),$(GATING_MIN_BITS_DEFAULT)) \
 	TMPDIR=/tmp $(SYNTH) $(SYNTH_SCRIPT) 2>&1 | tee $(4)/synth.log
 	test -s $(4)/$(strip $(1)).v
 endef
