@@ -522,11 +522,11 @@ which was dropped, and one of the plan that was built (J1 to J9).
      - The 35 ps offset was dropped. For the built plan the top's repair
        pads the top-to-engine paths against the engine's timing view,
        whose hold arcs hold the engine's own need at each pin, and flat
-       timing at FF checks the whole path. The earliest arrivals are
-       measured on the 2.0 layouts (``make boundary-budget``), flat hold
-       at FF passes with at least 34.9 ps at the engine's first cell, and
-       the engine's minimum delays are to be derived again and repaired
-       to (``signoff/pending``, trial in run leiria_ec_16).
+       timing at FF checks the whole path. The earliest arrivals were
+       measured on the first 2.0 layouts (``make boundary-budget``, run
+       leiria_ec_16), and the engine's minimum delays were derived again
+       from them (3 ps on data, 5 ps on ``rst_n``), so the engine's own
+       hold repair covers them (run leiria_ec_17).
      - ``make flat-timing`` (hold at SS and FF, both modes, both grades)
        and ``make boundary-budget``
    * - J2

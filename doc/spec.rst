@@ -549,13 +549,34 @@ they were.
 Both changes move whole branches of the tree. Sign-off times them as any
 other clock path, and flat timing checks the boundary in both directions.
 
-Synthesis gives a clock gate to every set of 8 or more top register bits
+Synthesis gives a clock gate to every set of 16 or more top register bits
 that share an enable, including the enables that read the core reset
-(``if (!rst_n) ... else if (load)``). Registers without an enable (valid
-flags, counters and pointers that move every cycle) and smaller sets stay on
-ungated leaves. The idle figure then comes mostly from the ungated part of
-the top's tree, the ungated registers and the top's gates, as the power
-breakdown shows (``make power-breakdown``).
+(``if (!rst_n) ... else if (load)``), and in the engine to every set of 8 or
+more. Registers without an enable (valid flags, counters and pointers that
+move every cycle) and smaller sets stay on ungated leaves. The idle figure
+then comes mostly from the ungated part of the top's tree, the ungated
+registers and the top's gates, as the power breakdown shows (``make
+power-breakdown``).
+
+A gate's clock pin loads the tree about as much as five register clock
+pins (2.19 fF against 0.47 fF), and it draws clock power in every cycle,
+enabled or not. At the top, where most registers hold their value in the
+idle window and under the workload, a gate therefore pays only on a large
+set. Release 2.0 raised the top's bound from 8 to 16 bits:
+
+=========  ==========  ===========  ================  ============
+Bound      Top gates   Idle share   Workload, cells   Hold buffers
+=========  ==========  ===========  ================  ============
+4 bits     903         12.94%       30.28 mW          1,241
+8 bits     665         12.07%       29.94 mW          973
+12 bits    452         11.21%       29.68 mW          756
+16 bits    348         10.28%       29.35 mW          940
+=========  ==========  ===========  ================  ============
+
+(trial layouts of run leiria_ec_17 at 995 MHz, idle share against the
+workload's standard-cell power). The engine stops as a whole at its gate
+in the strip, so its own bound does not move the idle figure and stays at
+8 bits.
 
 Each SRAM of the top (the store's four ``fakeram7_256x256`` and the
 staging buffers' four ``fakeram_256x64``) takes its clock through a clock
@@ -631,30 +652,36 @@ covers the long wires of the 256-bit buses across the strip. Flat timing
 across both levels checks the whole path.
 
 For hold, the engine's constraints count its inputs from the top's real
-launch rather than from 0 ps. Flat timing of release 1.0 at FF, with the
-5% early derate, gave every data input (``sym_``, ``ld_``, ``sv_req``,
-``bs_ready``) at least 33.1 ps after the engine's mean register clock
-arrival, and ``rst_n`` 24.5 ps. That
-is a top register's clock-to-output of 36 to 47 ps on a leaf clocked 11 to
-22 ps before the engine's mean, plus the top's cells and the channel's wire
-(``make boundary-budget``). The engine's driving cell adds about 12.5 ps to
-its input delay, so the minimum input delay, in both modes, is:
+launch rather than from 0 ps. The earliest arrival at each engine pin at
+FF, with the 5% early derate and after the engine's mean register clock
+arrival, is a top register's clock-to-output on a leaf clocked near that
+mean, plus the top's cells and the channel's wire (``make
+boundary-budget``). The engine's driving cell adds about 12.5 ps to its
+input delay, so each minimum input delay is the earliest arrival less
+12.5 ps, rounded down, in both modes.
+
+Release 2.0 clocks the engines about 13 ps later at FF against the top's
+registers than release 1.1 did (see Clock). On the first 2.0 layouts
+(run leiria_ec_16) the earliest arrivals were 27.7 ps on ``sym_``,
+15.9 ps on ``ld_``, 58.3 ps on ``sv_req``, 36.1 ps on ``bs_ready`` and
+19.2 ps on ``rst_n``, where release 1.1's top had given 32.9 ps or more.
+The minimum delays follow the lowest data arrival and ``rst_n``:
 
 ========================== ========== =====================================
-inputs                     -min (ps)  margin under the measured arrival
+inputs                     -min (ps)  margin under the arrival of run
+                                      leiria_ec_16
 ========================== ========== =====================================
-``sym_``, ``ld_``,         15         5.6 ps
+``sym_``, ``ld_``,         3          0.4 ps (``ld_``)
 ``sv_req``, ``bs_ready``
-``rst_n``                  10         2.0 ps
+``rst_n``                  5          1.7 ps
 ``scan_in``                0          (shift mode only, from the top's
                                       ports)
 ========================== ========== =====================================
 
-The margin covers changes of the top's layout, and flat timing at SS and FF
-checks the whole path, so a top that launches earlier shows as a flat hold
-miss. On the rebuilt tree of release 1.1 the earliest arrivals at FF are
-32.9 ps (``sym_``), 38.0 ps (``ld_``), 45.8 ps (``sv_req``), 41.0 ps
-(``bs_ready``) and 35.6 ps (``rst_n``), which leaves 5.4 ps or more.
+Release 1.1 used 15 ps and 10 ps. The engine's layout flow takes 8 ps
+less on the data inputs, so its hold repair covers a top that launches
+a little earlier. Flat timing at SS and FF checks the whole path, so a
+top that launches earlier still shows as a flat hold miss.
 
 At 1.1 GHz the engine's constraints put 545 ps outside its ports (60% of
 909 ps), and the top's part of each boundary path gets 364 ps (40%) with
@@ -662,20 +689,6 @@ the remaining 20% for the strip's wires, as at 995 MHz. The engine's
 placed inputs and outputs keep +171.7 and +70.7 ps of setup at 909 ps
 (run leiria_ec_14), and flat timing at SS times the whole path at both
 grades.
-
-Release 2.0 clocks the engines about 13 ps later at FF against the top's
-registers than release 1.1 did (see Clock). On the recorded 2.0 layouts
-the earliest arrivals at FF, after the engine's mean register clock
-arrival and including the top's driver, are 27.7 ps on ``sym_``, 15.9 ps
-on ``ld_``, 58.3 ps on ``sv_req``, 36.1 ps on ``bs_ready`` and 19.2 ps on
-``rst_n`` (``make boundary-budget``). Against the 12.5 ps of the driving
-cell, the ``ld_`` inputs leave 3.4 ps and ``rst_n`` 6.7 ps, under the
-minimum delays above, so those two minimum delays no longer hold for
-this layout. Every such path still meets hold flat at FF, with at least
-34.9 ps at the engine's first cell, because the top's repair pads the
-boundary against the engine's timing view. The minimum delays are to be
-derived again from these arrivals (3 ps on data, 5 ps on ``rst_n``) and
-the engine repaired to them, which ``signoff/pending`` lists.
 
 The top's own ports carry the budgets of the chip: 450 ps of input and
 output delay on ``sym_``, 500 ps on ``m_axis_`` outputs and on
