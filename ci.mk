@@ -89,22 +89,22 @@ ci-all:
 	scripts/ci_steps.sh $(CI_STEPS)
 
 # Whole sign-off of both levels and their ECOs from the sources, at both grades, then the project's own checks
-# The engine runs first at each grade, because the top's levels check reads its report, and each ECO
-# after the level that it starts from. SIGNOFF_RELEASE=1 judges the release bars, which compare the
-# figures with those recorded by an earlier run with SIGNOFF_RECORD=1.
+# The layouts are built first. The engines then sign off before the tops, because the top's levels
+# check reads the engine's report. Each pass runs a level beside its ECO, which signs off from its own
+# tree, so two runs never write one figures file. SIGNOFF_RELEASE=1 judges the release bars, which
+# compare the figures with those recorded by an earlier run with SIGNOFF_RECORD=1.
 SIGNOFF_OWN_CHECKS ?= arbiter-proof check-floorplan top-check-floorplan slvt-share idle-power idle-power-1100 sram-idle-clock flat-timing hold-buffers \
 	reset-sim reset-sim-netlist scan-sim top-equiv test-top-equiv eco-engine-equiv eco-top-equiv eco-targets views lef-check
 
 .PHONY: signoff
 signoff:
-	$(MAKE) --no-print-directory engine-signoff
-	$(MAKE) --no-print-directory engine-signoff-1100
-	$(MAKE) --no-print-directory top-signoff
-	$(MAKE) --no-print-directory top-signoff-1100
-	$(MAKE) --no-print-directory eco-engine-signoff
-	$(MAKE) --no-print-directory eco-engine-signoff-1100
-	$(MAKE) --no-print-directory eco-top-signoff
-	$(MAKE) --no-print-directory eco-top-signoff-1100
+	$(MAKE) --no-print-directory $(ENGINE_BUILD)/gds.done $(TOP_BUILD)/gds.done engine-views \
+		$(ECO_BUILD)/tree.done $(ENGINE_ECO_BUILD)/layout.done $(TOP_ECO_BUILD)/layout.done $(ENGINE_ECO_VIEW_FILES)
+	$(MAKE) --no-print-directory -j2 engine-signoff eco-engine-signoff ECO_RECORD_MERGE=
+	$(MAKE) --no-print-directory -j2 engine-signoff-1100 eco-engine-signoff-1100 ECO_RECORD_MERGE=
+	$(MAKE) --no-print-directory -j2 top-signoff eco-top-signoff ECO_RECORD_MERGE=
+	$(MAKE) --no-print-directory -j2 top-signoff-1100 eco-top-signoff-1100 ECO_RECORD_MERGE=
+	$(if $(SIGNOFF_RECORD),$(MAKE) --no-print-directory eco-merge-records)
 	scripts/ci_steps.sh $(SIGNOFF_OWN_CHECKS)
 
 # Picture of the routed top

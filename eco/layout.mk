@@ -218,32 +218,40 @@ eco-top-equiv: $(TOP_ECO_BUILD)/equiv.done
 
 # Whole sign-off of the engine's ECO layout, run from the tree
 # A recorded run writes its figures to the tree's runs/signoff.csv, and those of
-# the ECO design are copied into the repository's.
+# the ECO design are copied into the repository's. ECO_RECORD_MERGE= leaves the copy
+# to eco-merge-records, for a run beside a recorded sign-off of the repository.
+ECO_RECORD_MERGE ?= 1
 .PHONY: eco-engine-signoff
 eco-engine-signoff: $(ECO_BUILD)/tree.done $(ENGINE_ECO_BUILD)/layout.done
 	cd $(ECO_TREE) && signoff run signoff/tile_engine_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD_ARG) \
 		--out $(abspath $(BUILD))/signoff/tile_engine_eco
-	$(if $(SIGNOFF_RECORD),python3 scripts/merge_records.py $(ECO_TREE)/runs/signoff.csv runs/signoff.csv $(ENGINE)_eco)
+	$(if $(SIGNOFF_RECORD),$(if $(ECO_RECORD_MERGE),python3 scripts/merge_records.py $(ECO_TREE)/runs/signoff.csv runs/signoff.csv $(ENGINE)_eco))
 
 # Whole sign-off of the top's ECO layout, run from the tree, after the ECO engine's
 .PHONY: eco-top-signoff
 eco-top-signoff: $(ECO_BUILD)/tree.done $(TOP_ECO_BUILD)/layout.done $(ENGINE_ECO_VIEW_FILES)
 	cd $(ECO_TREE) && signoff run signoff/leiria_ec_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD_ARG) \
 		--out $(abspath $(BUILD))/signoff/leiria_ec_eco
-	$(if $(SIGNOFF_RECORD),python3 scripts/merge_records.py $(ECO_TREE)/runs/signoff.csv runs/signoff.csv $(TOP)_eco)
+	$(if $(SIGNOFF_RECORD),$(if $(ECO_RECORD_MERGE),python3 scripts/merge_records.py $(ECO_TREE)/runs/signoff.csv runs/signoff.csv $(TOP)_eco))
 
 # The ECO layouts at the 1.1 GHz grade, the engine's first
 .PHONY: eco-engine-signoff-1100
 eco-engine-signoff-1100: $(ECO_BUILD)/tree.done $(ENGINE_ECO_BUILD)/layout.done
 	cd $(ECO_TREE) && signoff run signoff/tile_engine_eco_1100.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD_ARG) \
 		--out $(abspath $(BUILD))/signoff/tile_engine_eco_1100
-	$(if $(SIGNOFF_RECORD),python3 scripts/merge_records.py $(ECO_TREE)/runs/signoff.csv runs/signoff.csv $(ENGINE)_eco_1100)
+	$(if $(SIGNOFF_RECORD),$(if $(ECO_RECORD_MERGE),python3 scripts/merge_records.py $(ECO_TREE)/runs/signoff.csv runs/signoff.csv $(ENGINE)_eco_1100))
 
 .PHONY: eco-top-signoff-1100
 eco-top-signoff-1100: $(ECO_BUILD)/tree.done $(TOP_ECO_BUILD)/layout.done $(ENGINE_ECO_VIEW_FILES)
 	cd $(ECO_TREE) && signoff run signoff/leiria_ec_eco_1100.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD_ARG) \
 		--out $(abspath $(BUILD))/signoff/leiria_ec_eco_1100
-	$(if $(SIGNOFF_RECORD),python3 scripts/merge_records.py $(ECO_TREE)/runs/signoff.csv runs/signoff.csv $(TOP)_eco_1100)
+	$(if $(SIGNOFF_RECORD),$(if $(ECO_RECORD_MERGE),python3 scripts/merge_records.py $(ECO_TREE)/runs/signoff.csv runs/signoff.csv $(TOP)_eco_1100))
+
+# Copy the recorded figures of the four ECO configurations
+.PHONY: eco-merge-records
+eco-merge-records:
+	$(foreach design,$(ENGINE)_eco $(ENGINE)_eco_1100 $(TOP)_eco $(TOP)_eco_1100,\
+		python3 scripts/merge_records.py $(ECO_TREE)/runs/signoff.csv runs/signoff.csv $(design) &&) true
 
 # Own targets on the ECO layouts
 # The threshold-voltage share, idle power and flat timing read the files of the ECO sign-off runs,
