@@ -17,7 +17,12 @@ review of the top SRAMs' clock gates two more (H4 and H5). The top's
 last mutant run passed its bars with two mutants alive (I1 and I2).
 Release 2.0's clock plan had two reviews, each by a reader given only the
 requirements and the changed plan: one of a plan with skew on purpose,
-which was dropped, and one of the plan that was built (J1 to J9).
+which was dropped, and one of the plan that was built (J1 to J9). The
+top's clock-gating bound, raised from 8 to 16 bits in release 2.0, had a
+review of the same kind before the recorded layout (K1 to K7). None of its
+findings changed the design. K1, K2 and K3 are answered with figures of
+the trial and recorded layouts, and K4 adds a rule to the integration
+notes.
 
 .. list-table::
    :header-rows: 1
@@ -604,3 +609,78 @@ which was dropped, and one of the plan that was built (J1 to J9).
        part of the scan test, and their contents after a shift are not
        kept, which the integration notes say.
      - ``make idle-power``, ``make idle-power-1100``
+   * - K1
+     - Worked from pin loads alone (2.19 fF for a gate's clock pin, 0.47 fF
+       for a register's), moving the 317 sets of 8 to 15 bits onto ungated
+       leaves adds 0.7 to 1.1 pF of clock load that toggles every cycle,
+       about 0.3 to 0.6 mW, yet the trial layouts show the idle power
+       falling by 0.6 mW. On that reading the 16-bit bound trades gating
+       for nothing, and clock gating throughout is weakened.
+     - medium
+     - No change. The idle power by group on the trial layouts (gate-level
+       activity, TT) shows where the saving lies: the clock network falls
+       from 2.635 to 1.868 mW, the registers rise from 0.827 to 0.993 mW,
+       as the pin-load reading predicts, and the rest stays at 0.15 mW.
+       Each gate drives a net of its own, with its own leaf buffers and
+       wire through its set, which the pin-load reading leaves out. Gating
+       stays at every level: the four engine gates, the eight SRAM gates,
+       348 top gates on sets of 16 bits or more, and the engines' own
+       gates on sets of 8 or more.
+     - ``make idle-power`` and ``make idle-power-1100``, and the group
+       table of the idle-power run (run leiria_ec_17)
+   * - K2
+     - The plan gave no figures of the feedback muxes that replace the
+       removed gates: cells, utilization, threshold-voltage share and
+       setup at 909 ps.
+     - low
+     - Run leiria_ec_17 gives the top's cells, SLVT share and setup at both
+       grades for the 8-bit layouts of run leiria_ec_16 and the recorded
+       16-bit layouts.
+     - sign-off of ``leiria_ec`` and ``leiria_ec_1100``, and ``make
+       slvt-share``
+   * - K3
+     - The top's hold buffers do not fall with the gate count (973, 756
+       and 940 at 8, 12 and 16 bits), which points to skew between gated
+       and ungated leaves.
+     - low
+     - No change. The count follows the tree builder's balance of each
+       layout rather than the number of gates, and it stays within the
+       limit of 1,000. Flat hold at SS and FF checks every path.
+     - ``make hold-buffers`` and ``make flat-timing``
+   * - K4
+     - In scan capture (``test_mode`` 1, ``scan_en`` 0) the reset
+       synchronizer is bypassed and ``rst_n`` drives every synchronous
+       reset and every gate enable that reads the core reset, untimed,
+       because neither mode constrains that state.
+     - low
+     - The integration notes now say that both reset pins must be held
+       steady through each capture cycle, because those paths are not
+       timed.
+     - none: capture is not a signed-off mode
+   * - K5
+     - ``m_axis_tready`` feeds the enable of the output registers' gate,
+       whose clock pin is earlier than the registers' own, and the 5%
+       port-skew rule looks at registers only.
+     - low
+     - No change. Sign-off times every gate's enable against its clock
+       pin at SS in both grades, and the worst port path, from
+       ``m_axis_tready`` into ``u_assembler.head_beat``, meets 909 ps.
+     - sign-off ``slack`` of ``leiria_ec`` and ``leiria_ec_1100``
+   * - K6
+     - The late ECO adds a bit to FRAME_CONFIG. If it were synthesized
+       again, a set of 15 bits could reach 16 and gain a gate, which would
+       change the frozen clock tree.
+     - low
+     - No change. The ECO is a spare-cell edit of the routed netlist and
+       never goes through synthesis, so the gating of the frozen layout
+       stays, which the sign-off's frozen check of the clock tree shows.
+     - sign-off ``frozen`` of ``leiria_ec_eco`` and ``leiria_ec_eco_1100``
+   * - K7
+     - Equivalence could fail where a gate and its register become a
+       register with a feedback mux, or where the gates' test enables are
+       joined only in the layout.
+     - low
+     - No change. Both forms reduce to the RTL's enabled register with
+       ``scan_en`` at 0, which the equivalence checks of both levels set,
+       and ``test_mode`` is a free input on both sides.
+     - ``make top-equiv`` and ``make eco-top-equiv``

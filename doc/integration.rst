@@ -68,7 +68,9 @@ reset. Either reset can be asserted alone. A ``rst_n`` reset abandons the
 running frame and withdraws a beat that waits for ``m_axis_tready``, so
 assert it only with the DMA stopped or reset with it. In functional mode
 tie ``scan_en`` and ``test_mode`` to 0. In scan test, ``test_mode`` 1 takes
-both resets straight from their pins, and both clocks run at 10 ns.
+both resets straight from their pins, and both clocks run at 10 ns. Hold
+``rst_n`` and ``hresetn`` steady through each capture cycle, because their
+paths in that state are not timed.
 
 The SRAMs are not part of the scan test. Scan shift opens their clock
 gates, so a shift leaves their contents undefined, and the CDF store must
