@@ -531,7 +531,7 @@ notes.
        measured on the first 2.0 layouts (``make boundary-budget``, run
        leiria_ec_16), and the engine's minimum delays were derived again
        from them (3 ps on data, 5 ps on ``rst_n``), so the engine's own
-       hold repair covers them (run leiria_ec_17).
+       hold repair covers them (run leiria_ec_18).
      - ``make flat-timing`` (hold at SS and FF, both modes, both grades)
        and ``make boundary-budget``
    * - J2
@@ -627,15 +627,15 @@ notes.
        348 top gates on sets of 16 bits or more, and the engines' own
        gates on sets of 8 or more.
      - ``make idle-power`` and ``make idle-power-1100``, and the group
-       table of the idle-power run (run leiria_ec_17)
+       table of the idle-power run (runs leiria_ec_17 and leiria_ec_18)
    * - K2
      - The plan gave no figures of the feedback muxes that replace the
        removed gates: cells, utilization, threshold-voltage share and
        setup at 909 ps.
      - low
-     - Run leiria_ec_17 gives the top's cells, SLVT share and setup at both
-       grades for the 8-bit layouts of run leiria_ec_16 and the recorded
-       16-bit layouts.
+     - Run record leiria_ec_17 gives the top's cells, SLVT share and setup
+       at both grades for the 8-bit layouts of run leiria_ec_16 and the
+       16-bit layouts of run leiria_ec_18.
      - sign-off of ``leiria_ec`` and ``leiria_ec_1100``, and ``make
        slvt-share``
    * - K3

@@ -544,7 +544,8 @@ they were.
   were clocked about 15 ps after the engines' at FF, and 365 paths from
   engine outputs into top registers took a hold cell (run leiria_ec_15).
   With it, the mean clock arrivals of the two levels' registers lie within
-  5 ps of each other at SS and FF.
+  10 ps of each other at SS and 2 ps at FF (557.6 and 567.2 ps at SS,
+  306.1 and 304.3 ps at FF, run leiria_ec_18).
 
 Both changes move whole branches of the tree. Sign-off times them as any
 other clock path, and flat timing checks the boundary in both directions.
@@ -680,7 +681,10 @@ inputs                     -min (ps)  margin under the arrival of run
 
 Release 1.1 used 15 ps and 10 ps. The engine's layout flow takes 8 ps
 less on the data inputs, so its hold repair covers a top that launches
-a little earlier. Flat timing at SS and FF checks the whole path, so a
+a little earlier. On the recorded layouts of run leiria_ec_18 the
+earliest arrivals are 26.4 ps on ``sym_``, 22.4 ps on ``ld_``, 59.4 ps on
+``sv_req``, 34.4 ps on ``bs_ready`` and 26.9 ps on ``rst_n``, which leave
+6.9 ps or more. Flat timing at SS and FF checks the whole path, so a
 top that launches earlier still shows as a flat hold miss.
 
 At 1.1 GHz the engine's constraints put 545 ps outside its ports (60% of

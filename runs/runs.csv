@@ -40,3 +40,12 @@ leiria_ec_1100_01,2026-12-24,leiria_ec,signoff,22.7,0.0,2.3,20,0,4108.4,eb7ad17,
 tile_engine_eco_04,2026-12-24,tile_engine,eco,74.8,0.0,2.2,,0,2232.2,3f9b623,engine ECO on the 2.0 layout; 6 buffers added by repair; SIGNOFF PASS at 995 MHz
 tile_engine_eco_1100_01,2026-12-24,tile_engine,eco,36.8,0.0,2.2,,0,2232.2,3f9b623,engine ECO on the 2.0 layout; SIGNOFF PASS at 1.1 GHz; the top's ECO script stops on the 909 ps netlist (open)
 leiria_ec_eco_04,2026-12-24,leiria_ec,eco,72.1,0.0,2.3,,0,4109.1,ef4b061,top ECO on the 2.0 layout after the script's fix; 5 new cells; SIGNOFF PASS at 995 MHz; leiria_ec_eco_1100 unfinished
+leiria_ec_17,2026-12-25,leiria_ec,route,53.3,0.0,5.1,,,,cd1a8db,clock-gating bound trials at 995 MHz with the engine's new minimum input delays; 16 bits kept: 348 top gates; idle 10.28%; 940 hold buffers
+tile_engine_11,2026-12-25,tile_engine,signoff,142.9,0.0,2.9,2,0,2245.1,adebb8e,recorded at 995 MHz; engine minimum input delays 3 and 5 ps; 439 hold buffers; SIGNOFF PASS
+tile_engine_1100_02,2026-12-25,tile_engine,signoff,64.9,0.0,2.9,2,0,2245.1,adebb8e,recorded at 1.1 GHz; bench 550.06 Msym/s; drop 0.60%; SIGNOFF PASS
+leiria_ec_18,2026-12-25,leiria_ec,signoff,101.9,0.0,3.4,5,0,3812.8,adebb8e,recorded at 995 MHz; gating bound 16 bits; idle 10.32%; 940 hold buffers; SIGNOFF PASS
+leiria_ec_1100_02,2026-12-25,leiria_ec,signoff,52.9,0.0,3.4,5,0,3812.8,adebb8e,recorded at 1.1 GHz; bench 2200.22 Msym/s; drop 2.18%; idle 10.25%; SIGNOFF PASS
+tile_engine_eco_05,2026-12-25,tile_engine,eco,75.1,0.0,2.9,,0,2246.0,adebb8e,engine ECO on the recorded layout; 10 new cells; SIGNOFF PASS at 995 MHz
+tile_engine_eco_1100_02,2026-12-25,tile_engine,eco,37.1,0.0,2.9,,0,2246.0,adebb8e,engine ECO on the recorded layout; SIGNOFF PASS at 1.1 GHz
+leiria_ec_eco_05,2026-12-25,leiria_ec,eco,100.5,0.0,3.4,,0,3813.0,adebb8e,top ECO on the recorded layout; 2 new cells; idle 10.31%; SIGNOFF PASS at 995 MHz
+leiria_ec_eco_1100_01,2026-12-25,leiria_ec,eco,51.5,0.0,3.4,,0,3813.0,adebb8e,top ECO on the recorded layout; SIGNOFF PASS at 1.1 GHz
