@@ -240,3 +240,25 @@ Workload power                     37.5 / 37.4 mW        221.0 / 198.5 mW
 Idle power against workload        not measured          14.59% / 11.68%
 Throughput                         497.51 Msym/s         1990.05 Msym/s
 =================================  ====================  ====================
+
+Release 2.0 rebuilds both levels for the 1.1 GHz grade and signs the same
+ECO layouts off at both grades (recorded runs tile_engine_eco_05,
+tile_engine_eco_1100_02, leiria_ec_eco_05 and leiria_ec_eco_1100_01),
+with release 1.0's outlines, pins and layers:
+
+=================================  ====================  ====================
+Figure                             Engine, 995 MHz /     Block, 995 MHz /
+                                   1.1 GHz               1.1 GHz
+=================================  ====================  ====================
+Spare cells used, cells added      5, 10                 10, 2
+Setup slack, SS, func              +75.1 / +37.1 ps      +100.5 / +51.5 ps
+Hold slack, FF                     +2.9 ps               +3.4 ps
+Static drop                        0.55% / 0.60%         1.98% / 2.18%
+Workload power                     37.5 / 41.5 mW        198.4 / 219.1 mW
+Idle power against workload        not measured          10.31% / 10.25%
+Throughput                         497.51 / 550.06       1990.05 / 2200.22
+                                   Msym/s                Msym/s
+=================================  ====================  ====================
+
+The 1.1 GHz idle figure is that of the frozen layout, which differs from
+the ECO layout only in the ECO's cells.
