@@ -149,8 +149,7 @@ and 2 in the engine (the flow's congestion report).
 Not done in these runs
 ----------------------
 
-The release run of 2.0 (``make signoff SIGNOFF_RELEASE=1`` on a fresh
-clone of the record's commit) did not run, because a whole sign-off takes
-about 2 h 35 min and did not fit after the record. The insertion delay
+The release run of 2.0 followed on commit df6587e, which holds this
+record (run record leiria_ec_19). The insertion delay
 stays over the aim of a quarter less than release 1.1, and mutant 16 of
 the top still survives the block bench (``signoff/pending``).

@@ -49,3 +49,11 @@ tile_engine_eco_05,2026-12-25,tile_engine,eco,75.1,0.0,2.9,,0,2246.0,adebb8e,eng
 tile_engine_eco_1100_02,2026-12-25,tile_engine,eco,37.1,0.0,2.9,,0,2246.0,adebb8e,engine ECO on the recorded layout; SIGNOFF PASS at 1.1 GHz
 leiria_ec_eco_05,2026-12-25,leiria_ec,eco,100.5,0.0,3.4,,0,3813.0,adebb8e,top ECO on the recorded layout; 2 new cells; idle 10.31%; SIGNOFF PASS at 995 MHz
 leiria_ec_eco_1100_01,2026-12-25,leiria_ec,eco,51.5,0.0,3.4,,0,3813.0,adebb8e,top ECO on the recorded layout; SIGNOFF PASS at 1.1 GHz
+tile_engine_12,2026-12-25,tile_engine,release,142.9,0.0,2.9,2,0,2245.1,df6587e,release 2.0 at 995 MHz; repeats tile_engine_11; SIGNOFF PASS under --release
+tile_engine_1100_03,2026-12-25,tile_engine,release,64.9,0.0,2.9,2,0,2245.1,df6587e,release 2.0 at 1.1 GHz; repeats tile_engine_1100_02; SIGNOFF PASS under --release
+leiria_ec_19,2026-12-25,leiria_ec,release,101.9,0.0,3.4,5,0,3812.8,df6587e,release 2.0 at 995 MHz; repeats leiria_ec_18; idle 10.32%; SIGNOFF PASS under --release
+leiria_ec_1100_03,2026-12-25,leiria_ec,release,52.9,0.0,3.4,5,0,3812.8,df6587e,release 2.0 at 1.1 GHz; repeats leiria_ec_1100_02; idle 10.25%; SIGNOFF PASS under --release
+tile_engine_eco_06,2026-12-25,tile_engine,release,75.1,0.0,2.9,,0,2246.0,df6587e,release 2.0; ECO engine at 995 MHz repeats tile_engine_eco_05; SIGNOFF PASS under --release
+tile_engine_eco_1100_03,2026-12-25,tile_engine,release,37.1,0.0,2.9,,0,2246.0,df6587e,release 2.0; ECO engine at 1.1 GHz repeats tile_engine_eco_1100_02; SIGNOFF PASS under --release
+leiria_ec_eco_06,2026-12-25,leiria_ec,release,100.5,0.0,3.4,,0,3813.0,df6587e,release 2.0; ECO top at 995 MHz repeats leiria_ec_eco_05; idle 10.31%; SIGNOFF PASS under --release
+leiria_ec_eco_1100_02,2026-12-25,leiria_ec,release,51.5,0.0,3.4,,0,3813.0,df6587e,release 2.0; ECO top at 1.1 GHz repeats leiria_ec_eco_1100_01; SIGNOFF PASS under --release
