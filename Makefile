@@ -62,7 +62,7 @@ ENGINE_CELL_LIBS := $(KIT_SLOW_LIBS)
 ENGINE_CELL_CEILING := 44000
 ENGINE_FLOORPLAN_FILES := $(ENGINE_CONFIG) $(addprefix $(ENGINE_FLOW)/,outline.tcl pins.tcl macros.tcl pdn.tcl) \
 	flow/common/scan_swap.tcl
-ENGINE_PLACE_FILES := flow/common/scan_stitch.tcl $(ENGINE_FLOW)/spares.tcl
+ENGINE_PLACE_FILES := flow/common/scan_stitch.tcl flow/common/spares.tcl
 
 .PHONY: help
 help:

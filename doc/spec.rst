@@ -722,6 +722,81 @@ test, which its commit names. The late ECO changes the RTL only as a patch
 applied to a copy, so the frozen design still rebuilds.
 
 
+Spare cells
+-----------
+
+After tape-out, a change that keeps the base layers costs only the metal
+masks that it touches, so each level carries spare cells in its base
+layers, spread over its standard-cell area in modules. A late change takes
+its gates, and the buffers of its timing and hold repair, from the modules
+nearest the logic that it changes, and reaches them through metal alone.
+
+One module holds the cells that a small change of control logic needs:
+
+=========== ===== ==================================================
+cell        count use
+=========== ===== ==================================================
+INVx1       1     an inverted term, a polarity fix
+INVx3       1     a stronger inverted term
+BUFx2       2     hold repair, a short branch
+BUFx4       1     a long branch, such as a term sent to four channels
+NAND2x1     1     two-input terms
+NOR2x1      1     two-input terms, a held value
+AND2x2      1     a gated enable
+AOI22x1     1     a mux with an inverted output
+OAI22x1     1     its dual
+AO22x1      1     a load mux
+OA22x2      1     a held value with a set and a clear
+XOR2x1      1     a parity or compare bit
+AO222x2     1     a three-way select
+SDFHx1      1     a register
+TIELOx1     2     the tied inputs
+=========== ===== ==================================================
+
+Every input of a module is tied low through its two tie cells, which take
+19 loads each, and every output is left open. The gates and ties are held
+from timing repair by ``dont_touch``. The flop is left free for the tree
+builder, which stops on a held flop.
+
+Each spare flop is a sink of its level's free-running clock, balanced by
+the tree builder like every other register, and it is not in a scan chain
+(``D``, ``SE`` and ``SI`` tied low). A late change makes it a register by
+wiring ``D`` and ``QN`` only, so no cell of the clock tree changes. The
+flop has no reset pin, so a register that needs one takes the reset
+through its data input, as the design's own registers do. A change that
+also needs the register in a scan chain wires ``SE`` to ``scan_en`` and
+``SI`` from a neighbour in the chain, in metal as well, and the scan
+simulation then checks the longer chain. In the engine, the spare flops
+stop with the engine at its clock gate in the strip, so they add nothing to
+the idle figure. In the top they toggle in the idle window with the other
+ungated registers.
+
+The modules are placed after global placement by a script that finds its
+places by query. It puts one module first at each point that a late change
+is most likely to reach: in the engine at the middle of the ``sym_``, the
+``ld_`` and the ``sv_`` port rows and at the middle of each SRAM's pins,
+and in the top at the distributor, the CDF store's logic, each store SRAM's
+pins, the assembler and each staging SRAM's pins. It then adds modules
+where they reach the most registers that no module reaches yet, until
+every register lies within 17 um of a module's middle, and legalization
+then places the module's cells around that point. The distance is counted
+in x plus y.
+
+A spare at distance *d* adds about 2 *d* of wire to the path that it
+joins. At SS an x1 gate slows by about 6.4 ps for each fF of load, and the
+wire carries about 0.17 fF per um, so each um of distance costs about
+2.2 ps. At 20 um that is about 44 ps, two thirds of the engine's worst
+setup slack at 1.1 GHz in release 2.0 (+64.9 ps). The specification
+therefore requires every register to have a complete unused module within
+20 um, measured to the farthest cell of the module, which leaves 3 um for
+the module's own extent and its legalization. A path that needs a longer
+reach takes the module's ``BUFx4``.
+
+Release 2.1 removes release 2.0's spare groups (four groups of 15 cells
+beside the engine's adaptation unit and one block of 20 beside the top's
+distributor), because the modules serve the same logic.
+
+
 Late ECO (disable_cdf_update)
 -----------------------------
 
@@ -738,9 +813,7 @@ because the frozen design prepared for it:
 - The write-back is behind the single enable ``writeback_enable`` and the
   forward valid bit behind the single enable ``forward_enable`` in
   ``cdf_path``, and the ECO adds the same term to each.
-- Each engine carries a group of spare cells beside the adaptation unit,
-  and the top one beside the distributor: 4 scan flops, 4 NAND2, 4 NOR2, 4
-  inverters, 2 AND2 and 2 OR2 each, with tied inputs.
+- Each level carries spare modules in its base layers (see Spare cells).
 
 The synthesized engine keeps only the bits of the symbol word that it
 reads, so neither the input register nor the FIFO nor ``armed_word`` has a
@@ -767,12 +840,41 @@ level           register                                 width loaded
 =============== ======================================== ===== ===============================
 
 In the engine, the flop gates ``writeback_enable`` and ``forward_enable``
-with one term each and adds a load mux and a reset gate, which fits in one
-spare group. In the top, ``engine_data[21]`` of each symbol channel takes
+with one term each and adds a load mux and a reset gate. In the top, ``engine_data[21]`` of each symbol channel takes
 the frame's copy instead of the tokenizer's bit, and FRAME_CONFIG reads bit
 29 back. The tokenizer's bit 21 then has no load in the symbol channels
 (``in_data[21]`` and the four ``entry[*][21]`` of each channel), so
 synthesis drops those 20 flops, while a layout ECO can leave them in place.
+
+From release 2.1 the ECO is a metal-only change on the frozen layouts.
+Every cell that it uses is a spare of the frozen base, for the function and
+for its timing and hold repair, and no cell is added, removed, moved or
+resized. Each level's ECO script finds the logic that it changes by its
+structure, takes the spares of the module nearest to it, rewires them and
+routes the changed nets.
+
+=============== ======================================= ===================
+level           function                                spares
+=============== ======================================= ===================
+``tile_engine`` flag flop, its load mux and reset gate  module at the
+                and the ``sym_data[21]`` buffer          ``sym_`` row:
+                                                        SDFHx1, AO22x1,
+                                                        NOR2x1, BUFx2
+``tile_engine`` gate of the merged write-back and       module nearest the
+                forward enable                          enable's driver:
+                                                        AND2x2
+``leiria_ec``   FRAME_CONFIG[29], its load terms and    modules nearest the
+                read-back, the frame's copy and its      register block and
+                load terms, bit 21 to the four channels the distributor
+=============== ======================================= ===================
+
+A path that misses its setup or hold target after the rewiring is mended
+with more spares only: a hold miss takes a ``BUFx2`` of the module nearest
+its endpoint in front of the endpoint's pin, and a slow or long net takes
+the ``BUFx4`` of a module along its route. The wires of every net whose pins
+change are removed and routed again, and the router may move neighbouring
+wires on the same layers. The layers that no ECO net needs are held, and
+the sign-off's frozen table checks them.
 
 
 Verification

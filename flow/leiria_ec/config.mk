@@ -75,6 +75,12 @@ export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(LEIRIA_FLOW_DIR)/root_and_spares.tcl
+# Spare modules (specification, Spare cells): at the distributor, the CDF store's SRAM pins
+# and the assembler first, then wherever a register has no module within 17 um
+export SPARE_ANCHORS = cells:u_distributor* cells:u_store* macro_pins:fakeram7_256x256 cells:u_assembler* macro_pins:fakeram_256x64
+export SPARE_DISTANCE = 20
+export SPARE_MARGIN = 3
+export SPARE_CLOCK = clk
 export POST_DETAIL_PLACE_TCL = $(LEIRIA_FLOW_DIR)/place_report.tcl
 export SKIP_REPORT_METRICS = 1
 

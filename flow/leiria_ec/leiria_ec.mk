@@ -16,7 +16,7 @@ TOP_BLACKBOXES := tile_engine
 TOP_CELL_CEILING := 28000
 TOP_FLOORPLAN_FILES := $(TOP_CONFIG) $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/scan_swap.tcl
 TOP_GLOBAL_PLACE_FILES := $(TOP_FLOW)/scan_stitch.tcl $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/pin_positions.tcl \
-	$(TOP_FLOW)/root_and_spares.tcl
+	$(TOP_FLOW)/root_and_spares.tcl flow/common/spares.tcl
 TOP_PLACE_FILES := $(TOP_FLOW)/place_report.tcl
 
 # Engine views

@@ -56,9 +56,13 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = 4
-export POST_GLOBAL_PLACE_TCL = $(ENGINE_FLOW_DIR)/spares.tcl
-export SPARE_ANCHORS = u_path.lane_values* u_path.lane_counter* u_path.write_data* u_path.merged_valid* u_path.write_pending*
-export SPARE_GROUPS = 4
+# Spare modules (specification, Spare cells): at the symbol, load and save port rows and
+# at each SRAM's pins first, then wherever a register has no module within 17 um
+export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW_DIR)/spares.tcl
+export SPARE_ANCHORS = ports:sym_* ports:ld_* ports:sv_* macro_pins:fakeram_256x128
+export SPARE_DISTANCE = 20
+export SPARE_MARGIN = 3
+export SPARE_CLOCK = clk
 
 # Timing corners for repair, the SRAM's one view in both
 export CORNERS = slow fast
