@@ -47,7 +47,7 @@ $(ENGINE_ECO_BUILD)/sources.f: $(ENGINE_ECO_RTL)/patched.done
 # ECO layout
 # The script wires the spares into a copy of the frozen database, and the GDS comes from
 # the flow's own merge step on a results folder whose final DEF is the ECO's.
-$(eval $(call stage_stamp,$(ENGINE_ECO_STAMPS)/layout,$(ENGINE_ECO_FROZEN_FILES) $(ENGINE_ECO_SCRIPT) $(ENGINE_CONFIG)))
+$(eval $(call stage_stamp,$(ENGINE_ECO_STAMPS)/layout,$(ENGINE_ECO_FROZEN_FILES) $(ENGINE_ECO_SCRIPT) flow/eco/spare_eco.tcl $(ENGINE_CONFIG)))
 
 $(ENGINE_ECO_BUILD)/layout.done: $(ENGINE_ECO_STAMPS)/layout
 	rm -f $@
@@ -141,7 +141,7 @@ help-eco-top:
 # ECO layout
 # The top is timed on the ECO engine's views, and the GDS merge takes each engine from the ECO
 # engine's GDS.
-$(eval $(call stage_stamp,$(TOP_ECO_STAMPS)/layout,$(TOP_ECO_FROZEN_FILES) $(TOP_ECO_SCRIPT) $(TOP_CONFIG) \
+$(eval $(call stage_stamp,$(TOP_ECO_STAMPS)/layout,$(TOP_ECO_FROZEN_FILES) $(TOP_ECO_SCRIPT) flow/eco/spare_eco.tcl $(TOP_CONFIG) \
 	$(TOP_FLOW)/slow_nets.tcl $(TOP_ECO_ENGINE_VIEWS)))
 
 $(TOP_ECO_BUILD)/layout.done: export LEIRIA_ENGINE_VIEWS = $(abspath $(ENGINE_ECO_VIEWS))

@@ -12,19 +12,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
-
-# Print the progress of the ECO
-proc note {text} {
-    puts "eco: $text"
-}
-
-# Report the worst slack of each corner
-proc note_slack {label} {
-    foreach corner $::env(CORNERS) {
-        note [format "%s, %s: setup %.1f ps, hold %.1f ps" $label $corner \
-            [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
-    }
-}
+source [file join [file dirname [file normalize [info script]]] spare_eco.tcl]
 
 # Time the frozen layout on its own parasitics
 # The engines are timed on the views of the ECO engine.
@@ -32,18 +20,8 @@ foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(ECO_FROZEN_SPEF)
 }
 note_slack "frozen"
-
-# Record the outline, pins and cells
-set die_before [list [[$block getDieArea] xMin] [[$block getDieArea] yMin] [[$block getDieArea] xMax] [[$block getDieArea] yMax]]
-set pins_before {}
-foreach bterm [$block getBTerms] {
-    set box [$bterm getBBox]
-    lappend pins_before [list [$bterm getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
+set_hold_floor fast
+set base [record_base]
 
 # Name a cell as the RTL does, without the escapes of the netlist
 proc plain {name} {
@@ -385,98 +363,95 @@ for {set engine 0} {$engine < 4} {incr engine} {
 note "bit 21 of the four engine boundary registers, each behind [lindex $clock_source 0] or its like"
 
 # Take the spares
-# Every spare gate is free while its output has no net.
-set used {}
-proc spare {pattern} {
-    foreach inst [[ord::get_db_block] getInsts] {
-        set name [$inst getName]
-        if {![string match spare_* $name] || [string match spare_tie_* $name]
-            || ![string match $pattern [[$inst getMaster] getName]] || [lsearch -exact $::used $name] >= 0} {
-            continue
-        }
-        set free 1
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-                set free 0
-            }
-        }
-        if {$free} {
-            lappend ::used $name
-            return $inst
-        }
-    }
-    utl::error FLW 973 "No free spare $pattern is left"
-}
-set config_flop [spare DFFHQN*]
+# Each function takes its spares from the modules nearest the register that it feeds.
+set config_flop [spare_beside SDFH* $config_bank]
 if {$merged_hold_pin ne ""} {
-    set hold_nor [spare NOR2*]
+    set hold_nor [spare_beside NOR2* $config_bank]
 }
-set config_inverter [spare INV*]
-set write_inverter [spare NOR2*]
-set held_gate [spare OA22*]
-set read_gate [spare OA22*]
-set read_inverter [spare NOR2*]
-set frame_flop [spare DFFHQN*]
-set frame_inverter [spare INV*]
+set config_inverter [spare_beside INVx1* $config_bank]
+set write_inverter [spare_beside NOR2* $config_bank]
+set held_gate [spare_beside OA22* $response_29]
+set read_gate [spare_beside OA22* $response_29]
+set read_inverter [spare_beside NOR2* $response_29]
+set frame_flop [spare_beside SDFH* $frame_bank]
+set frame_inverter [spare_beside INVx3* $frame_bank]
 
-# Split the channels by side of the spares
-# The west and east channels each get a spare buffer, because the inverter alone gives the
-# frame's copy a slow edge across the strip.
-lassign [$frame_inverter getLocation] spare_x spare_y
+note "FRAME_CONFIG\[29\] in [$config_flop getName], its copy at FRAME_START in [$frame_flop getName]"
+
+# Split the channels by side of the frame's copy
+# The west and east channels each get a spare BUFx4 half way from the copy to their loads,
+# because the inverter alone gives the frame's copy a slow edge across the strip.
+lassign [$frame_bank getLocation] frame_x frame_y
 set sides [dict create]
 foreach iterm $channel_loads {
     lassign [[$iterm getInst] getLocation] x y
-    dict lappend sides [expr {$x < $spare_x ? "west" : "east"}] $iterm
+    dict lappend sides [expr {$x < $frame_x ? "west" : "east"}] $iterm
 }
 set side_buffers [dict create]
 foreach side [lsort [dict keys $sides]] {
-    dict set side_buffers $side [spare BUF*]
-}
-note "spares: [join $used {, }]"
-
-# Place copies of the two load gates beside the spares
-# Only the copies move in the legalization, because every other cell is locked for it.
-remove_fillers
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        lappend locked $inst
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [dict get $sides $side] {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
     }
+    set count [llength [dict get $sides $side]]
+    dict set side_buffers $side [spare_near BUFx4* [expr {($frame_x + $sum_x / $count) / 2}] [expr {($frame_y + $sum_y / $count) / 2}]]
 }
-proc copy_gate {gate name near} {
-    set inst [odb::dbInst_create [ord::get_db_block] [$gate getMaster] $name]
-    lassign [$near getLocation] x y
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    return $inst
+
+# Build an AND-OR gate of spares with the terms of another
+# Each term keeps the original's nets but those replaced. A term of three inputs takes a spare
+# AND2 for two of them, and two or three terms go into a spare AO22 or AO222.
+proc and_or_of_spares {gate replaced output near} {
+    set terms [dict create]
+    foreach iterm [$gate getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            set pin [[$iterm getMTerm] getName]
+            set net [expr {[dict exists $replaced $pin] ? [dict get $replaced $pin] : [$iterm getNet]}]
+            dict lappend terms [string index $pin 0] $net
+        }
+    }
+    switch [dict size $terms] {
+        2 { set master AO22x1* }
+        3 { set master AO222x2* }
+        default { utl::error FLW 964 "[$gate getName] has [dict size $terms] terms" }
+    }
+    set cell [spare_beside $master $near]
+    set connections {}
+    set letters {A B C}
+    set index 0
+    dict for {letter nets} $terms {
+        switch [llength $nets] {
+            1 { set pair [list [lindex $nets 0] [lindex $nets 0]] }
+            2 { set pair $nets }
+            3 {
+                set and [spare_beside AND2* $near]
+                set joined [new_net "[$cell getName]_[string tolower $letter]"]
+                connect_pins $and [list A [lindex $nets 0] B [lindex $nets 1] Y $joined]
+                set pair [list $joined [lindex $nets 2]]
+            }
+            default { utl::error FLW 965 "Term $letter of [$gate getName] has [llength $nets] inputs" }
+        }
+        set new_letter [lindex $letters $index]
+        lappend connections ${new_letter}1 [lindex $pair 0] ${new_letter}2 [lindex $pair 1]
+        incr index
+    }
+    lappend connections Y $output
+    connect_pins $cell $connections
+    return $cell
 }
-set config_gate [copy_gate $bank_gate disable_cdf_update_load $config_flop]
-set frame_gate [copy_gate $frame_gate_old frame_disable_cdf_update_load $frame_flop]
-foreach inst $locked {
-    $inst setPlacementStatus LOCKED
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-filler_placement $::env(FILL_CELLS)
-note "copied [$bank_gate getName] to [$config_gate getName] and [$frame_gate_old getName] to [$frame_gate getName]"
 
 # Start the routing session of the edits
 global_route -start_incremental
 
 # Wire the new logic
-# FRAME_CONFIG[29] loads through the copy of INIT_BANK's gate, with the flop's value and the
-# write data of bit 29 in place of bit 28's, and the NOR2 with its tied input inverts the write
-# data. The read-back ORs the select with the two old terms as an OAI222 would, from two OA22
-# and a NOR2 inverter. The distributor's copy loads through the copy of its gate for INIT_BANK,
-# and drives bit 21 of all four channels through a buffer for each side.
-set changed {}
-proc new_net {name} {
-    set net [odb::dbNet_create [ord::get_db_block] $name]
-    lappend ::changed $net
-    return $net
-}
+# FRAME_CONFIG[29] loads through spares with the terms of INIT_BANK's gate, with the flop's
+# value and the write data of bit 29 in place of bit 28's, and the NOR2 with its tied input
+# inverts the write data. The read-back ORs the select with the two old terms as an OAI222
+# would, from two OA22 and a NOR2 inverter. The distributor's copy loads through spares with
+# the terms of its gate for INIT_BANK, and drives bit 21 of all four channels through a
+# buffer for each side.
 set config_next [new_net disable_cdf_update_next]
 set config_n [new_net disable_cdf_update_n]
 set config_value [new_net disable_cdf_update]
@@ -489,39 +464,10 @@ set frame_n [new_net frame_disable_cdf_update_n]
 set frame_value [new_net frame_disable_cdf_update]
 set write_29_n [pin_net [register {^u_registers\.wdata\[29\]\$}] QN]
 
-# Connect a spare's pins
-# A spare's dont_touch is lifted for the edit and set again, so that repair keeps the cell.
-proc connect_pins {inst connections} {
-    set kept [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
-    foreach {pin net} $connections {
-        set iterm [$inst findITerm $pin]
-        if {[$iterm getNet] ne "NULL"} {
-            lappend ::changed [$iterm getNet]
-            $iterm disconnect
-        }
-        $iterm connect $net
-        lappend ::changed $net
-    }
-    $inst setDoNotTouch $kept
-}
 connect_pins $config_flop [list D $config_next QN $config_n]
 connect_pins $config_inverter [list A $config_n Y $config_value]
 connect_pins $write_inverter [list A $write_29_n Y $write_29]
 
-# Connect a copied gate as its original, with some pins on new nets
-proc connect_copy {copy original replaced output} {
-    set connections {}
-    foreach iterm [$original getITerms] {
-        set pin [[$iterm getMTerm] getName]
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-            lappend connections $pin [expr {[dict exists $replaced $pin] ? [dict get $replaced $pin] : [$iterm getNet]}]
-        } elseif {[$iterm isOutputSignal]} {
-            lappend connections $pin $output
-        }
-    }
-    connect_pins $copy $connections
-}
 set replaced [dict create]
 foreach pin $config_held_pins {
     dict set replaced $pin $config_value
@@ -534,7 +480,7 @@ if {$merged_hold_pin ne ""} {
 foreach pin $config_written_pins {
     dict set replaced $pin $write_29
 }
-connect_copy $config_gate $bank_gate $replaced $config_next
+set config_gate [and_or_of_spares $bank_gate $replaced $config_next $config_bank]
 connect_pins $held_gate [list A1 [pin_net $read_gate_29 A1] A2 [pin_net $read_gate_29 A2] \
     B1 [pin_net $read_gate_29 B1] B2 [pin_net $read_gate_29 B2] Y $read_held_n]
 connect_pins $read_gate [list A1 $config_read_n A2 $config_n B1 $read_held_n Y $read_next_n]
@@ -548,73 +494,28 @@ foreach pin $frame_loaded_pins {
 foreach pin $frame_held_pins {
     dict set replaced $pin $frame_value
 }
-connect_copy $frame_gate $frame_gate_old $replaced $frame_next
+set frame_gate [and_or_of_spares $frame_gate_old $replaced $frame_next $frame_bank]
 connect_pins $frame_inverter [list A $frame_n Y $frame_value]
 dict for {side loads} $sides {
     set side_value [new_net frame_disable_cdf_update_$side]
     connect_pins [dict get $side_buffers $side] [list A $frame_value Y $side_value]
     foreach iterm $loads {
-        lappend changed [$iterm getNet]
-        $iterm disconnect
-        $iterm connect $side_value
+        move_pin $iterm $side_value
     }
     note "moved bit 21 of [llength $loads] $side channels to [$side_value getName]"
 }
 note "moved response_data\[29\] from [$old_read_29 getName] to [$read_next getName]"
 
-# Remove the wires of every net whose pins changed
-set changed [lsort -unique $changed]
-foreach net $changed {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-note "removed the wires of [llength $changed] nets"
-
-# Route in detail and count the violations left
-proc route_in_detail {label} {
-    set report $::env(REPORTS_DIR)/eco_route_drc.rpt
-    set arguments [list -output_drc $report -verbose 1]
-    if {[env_var_exists_and_non_empty OR_SEED]} {
-        lappend arguments -or_seed $::env(OR_SEED)
-    }
-    detailed_route {*}$arguments
-    set channel [open $report]
-    set violations [llength [lsearch -all [split [read $channel] "\n"] "violation type*"]]
-    close $channel
-    note "$label: $violations violations"
-    if {$violations > 0} {
-        utl::error FLW 974 "Detailed route left $violations violations, listed in $report"
-    }
-}
-
-# Route the edits
-global_route -end_incremental
-route_in_detail "detailed route"
-check_antennas
-global_connect
-
-# Extract the routed wires for every corner
+# Route and time the edits
+route_changed "edits"
 define_process_corner -ext_model_index 0 X
-proc extract_routes {} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $::env(ECO_OUTPUT).spef
-    foreach corner $::env(CORNERS) {
-        read_spef -corner $corner $::env(ECO_OUTPUT).spef
-    }
-}
 extract_routes
 note_slack "routed"
 
-# Find the slow nets among those rerouted
-# The frame's copy crosses the strip to all four channels. Nets that the ECO did not touch
-# keep the wires that the flow judged.
-set changed_names [lmap net $changed {$net getName}]
-
 # Judge the nets into the engines' bit 21 as changed too
 # The frozen engine leaves sym_data[21] open, and the ECO engine loads it with a spare buffer
-# far from the pin, so each net gains about 19 fF with no wire of its own changed.
+# far from the pin, so each net gains load with no wire of its own changed.
+set changed_names $::routed
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "tile_engine"} {
         set pin_net [[$inst findITerm {sym_data[21]}] getNet]
@@ -623,133 +524,24 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Report the slow nets among them
-proc slow_changed_nets {} {
-    set slow [dict create]
-    dict for {net pin} [slow_nets $::env(ROUTED_SLEW_AIM)] {
-        if {[lsearch -exact $::changed_names $net] >= 0} {
-            dict set slow $net $pin
-            note "slow net $net at $pin"
-        }
-    }
-    return $slow
-}
-set slow [slow_changed_nets]
-
-# Repair timing and slow nets where the ECO misses
-# Timing repair runs only when a corner has negative slack, because endpoints between zero and
-# the hold aim were already so in the frozen layout. Every cell that was there before is locked
-# while the new ones are placed.
-set timing_missed 0
-foreach corner $::env(CORNERS) {
-    if {[worst_slack -max -corner $corner] < 0 || [worst_slack -min -corner $corner] < 0} {
-        set timing_missed 1
+# Stop on a slow net among them
+# Nets that the ECO did not touch keep the wires that the flow judged.
+set slow 0
+dict for {net pin} [slow_nets $::env(ROUTED_SLEW_AIM)] {
+    if {[lsearch -exact $changed_names $net] >= 0} {
+        note "slow net $net at $pin"
+        incr slow
     }
 }
-if {$timing_missed || [dict size $slow] > 0} {
-    note "repairing timing and slow nets"
-    remove_fillers
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            lappend locked $inst
-        }
-    }
-    set pins_of_nets [dict create]
-    foreach net [$block getNets] {
-        dict set pins_of_nets [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
-    }
-    global_route -start_incremental
-    # Lift dont_touch from the spares that drive slow nets while their buffers go in
-    set kept {}
-    dict for {name pin} $slow {
-        set inst [driver [$block findNet $name]]
-        if {[$inst isDoNotTouch]} {
-            $inst setDoNotTouch 0
-            lappend kept $inst
-        }
-    }
-    if {[dict size $slow] > 0} {
-        buffer_slow_nets $slow
-    }
-    foreach inst $kept {
-        $inst setDoNotTouch 1
-    }
-    if {$timing_missed} {
-        estimate_parasitics -global_routing
-        repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -hold_missed_only
-    }
-    foreach inst $locked {
-        $inst setPlacementStatus LOCKED
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    foreach net [$block getNets] {
-        set name [$net getName]
-        if {![dict exists $pins_of_nets $name] || [dict get $pins_of_nets $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getName}]]} {
-            lappend changed_names $name
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-            }
-        }
-    }
-    global_route -end_incremental
-    filler_placement $::env(FILL_CELLS)
-    route_in_detail "detailed route after repair"
-    check_antennas
-    global_connect
-    extract_routes
-    note_slack "repaired"
-    set slow [slow_changed_nets]
-    if {[dict size $slow] > 0} {
-        utl::error FLW 975 "[dict size $slow] nets are still slow after repair: [dict keys $slow]"
-    }
+if {$slow > 0} {
+    utl::error FLW 975 "$slow nets of the ECO are slow"
 }
 
-# Check that only the spares changed
-set die_after [list [[$block getDieArea] xMin] [[$block getDieArea] yMin] [[$block getDieArea] xMax] [[$block getDieArea] yMax]]
-if {$die_after ne $die_before} {
-    utl::error FLW 976 "The outline changed"
-}
-set pins_after {}
-foreach bterm [$block getBTerms] {
-    set box [$bterm getBBox]
-    lappend pins_after [list [$bterm getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-if {$pins_after ne $pins_before} {
-    utl::error FLW 977 "A pin moved"
-}
-set moved 0
-set resized 0
-set added 0
-dict for {name entry} $cells_before {
-    set inst [$block findInst $name]
-    if {[string match FILLER* [lindex $entry 0]]} {
-        continue
-    } elseif {$inst eq "NULL"} {
-        utl::error FLW 978 "Cell $name was removed"
-    } elseif {[list {*}[$inst getLocation] [$inst getOrient]] ne [lrange $entry 1 end]} {
-        note "cell $name moved from [lrange $entry 1 end]"
-        incr moved
-    } elseif {[[$inst getMaster] getName] ne [lindex $entry 0]} {
-        note "cell $name resized from [lindex $entry 0] to [[$inst getMaster] getName]"
-        incr resized
-    }
-}
-foreach inst [$block getInsts] {
-    if {![dict exists $cells_before [$inst getName]] && ![string match FILLER* [[$inst getMaster] getName]]} {
-        note "new cell [$inst getName] ([[$inst getMaster] getName])"
-        incr added
-    }
-}
-if {$moved > 0} {
-    utl::error FLW 979 "$moved cells moved"
-}
+# Mend hold with spare buffers, then check setup and the base layers
+repair_hold_with_spares fast 3
+check_setup
+check_base $base
 check_placement -verbose
-note "outline, pins and macros unchanged, no cell moved, $resized resized, $added new cells"
 
 # Write the ECO layout
 # The database keeps the routing obstructions, and the DEF leaves them out as the flow's own does.

@@ -10,14 +10,14 @@ synth = "$build/eco/leiria_ec/leiria_ec_eco.v"
 def = "$build/eco/leiria_ec/leiria_ec_eco.def"
 gds = "$build/eco/leiria_ec/leiria_ec_eco.gds"
 
-# Unchanged since the signed-off top
+# Unchanged since the signed-off top, base layers included: a metal-only change
 [frozen]
 start = "$build/leiria_ec/flow/results/6_final.def"
-keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline", "placement"]
+keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline", "placement", "base_layers"]
 except = [
-  "spare_dffhqnx1_0",
-  "spare_dffhqnx1_1",
+  "spare_25_sdfhx1_0",
+  "spare_41_sdfhx1_0",
   "u_registers.response_data",
   "u_distributor.g_engine*.u_channel.engine_data",
 ]
-reason = "the ECO makes spare flops spare_dffhqnx1_0 and spare_dffhqnx1_1 the FRAME_CONFIG[29] flop and its copy at FRAME_START, reads the bit back in the register response, and puts the copy into bit 21 of each symbol channel's engine word"
+reason = "the ECO makes spare flops spare_25_sdfhx1_0 and spare_41_sdfhx1_0 the FRAME_CONFIG[29] flop and its copy at FRAME_START, reads the bit back in the register response, and puts the copy into bit 21 of each symbol channel's engine word"

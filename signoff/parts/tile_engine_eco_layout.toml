@@ -10,12 +10,12 @@ synth = "$build/eco/tile_engine/tile_engine_eco.v"
 def = "$build/eco/tile_engine/tile_engine_eco.def"
 gds = "$build/eco/tile_engine/tile_engine_eco.gds"
 
-# Unchanged since the signed-off engine
+# Unchanged since the signed-off engine, base layers included: a metal-only change
 [frozen]
 start = "$build/tile_engine/flow/results/6_final.def"
-keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline", "placement"]
-except = ["spare_3_14", "u_path.write_pending", "u_path.merged_valid", "u_path.write_row", "u_path.write_data"]
-reason = "spare flop spare_3_14 is the new disable_update, which holds bit 21 of the symbol word, and it gates the write-back (write_pending) and the forwarding (merged_valid) of cdf_path and the load of the row held for both"
+keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline", "placement", "base_layers"]
+except = ["spare_07_sdfhx1_0", "u_path.write_pending", "u_path.merged_valid", "u_path.write_row", "u_path.write_data"]
+reason = "spare flop spare_07_sdfhx1_0 is the new disable_update, which holds bit 21 of the symbol word, and it gates the write-back (write_pending) and the forwarding (merged_valid) of cdf_path and the load of the row held for both"
 
 # Reserved bits of the symbol word
 [[allow]]
