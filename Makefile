@@ -367,4 +367,5 @@ include eco/layout.mk
 include tools/equiv_top.mk
 include eco/handoff.mk
 include eco/lef_check.mk
+include eco/spares.mk
 include tools/boundary.mk
