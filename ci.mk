@@ -37,7 +37,7 @@ docs-check:
 SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 
 # The two levels run side by side, 7 cores each, to keep CI within 20 minutes.
-CI_JOBS ?= 7
+CI_JOBS ?= 4
 
 .PHONY: signoff-function
 signoff-function:
@@ -79,10 +79,13 @@ test-designs-check:
 	echo "test-designs-check: the changed description failed, as it must"
 
 # Every step, with a count of passes and failures
-CI_STEPS ?= model-test cases-check designs-check test-designs-check docs-check arbiter-proof test-arbiter-proof signoff-function \
-	signoff-function-1100 eco-function test-eco-tree ci test-check-floorplan \
-	top-early test-check-top-floorplan reset-sim test-reset-sim scan-sim test-scan-sim test-lef-check test-hold-buffers \
-	test-sram-idle-clock test-power-breakdown
+# Lanes, parted by "::", run side by side. The engine and top layout steps share one lane,
+# because they build the same files, and each sign-off lane writes its own folders.
+CI_STEPS ?= signoff-function :: signoff-function-1100 :: eco-function test-eco-tree :: \
+	ci test-check-floorplan top-early test-check-top-floorplan scan-sim test-scan-sim :: \
+	model-test cases-check designs-check test-designs-check docs-check arbiter-proof test-arbiter-proof \
+	reset-sim test-reset-sim test-lef-check test-hold-buffers test-sram-idle-clock test-power-breakdown \
+	test-spare-report test-mask-diff
 
 .PHONY: ci-all
 ci-all:
