@@ -62,15 +62,16 @@ ENGINE_CELL_LIBS := $(KIT_SLOW_LIBS)
 ENGINE_CELL_CEILING := 44000
 ENGINE_FLOORPLAN_FILES := $(ENGINE_CONFIG) $(addprefix $(ENGINE_FLOW)/,outline.tcl pins.tcl macros.tcl pdn.tcl) \
 	flow/common/scan_swap.tcl
-ENGINE_PLACE_FILES := flow/common/scan_stitch.tcl flow/common/spares.tcl
+ENGINE_PLACE_FILES := flow/common/scan_stitch.tcl
+ENGINE_DETAIL_PLACE_FILES := flow/common/spares.tcl
 
 .PHONY: help
 help:
 	@echo "Targets of the tile engine:"
 	@echo "  synth            synthesis ($(ENGINE_SYNTH)/$(ENGINE).v)"
 	@echo "  floorplan        outline, pins, macros, taps, power grid and scan flops"
-	@echo "  global-place     first placement, scan stitching, timing-driven placement, spares"
-	@echo "  place            repair and detailed placement"
+	@echo "  global-place     first placement, scan stitching, timing-driven placement"
+	@echo "  place            repair, detailed placement and spare modules"
 	@echo "  ci-flow          global placement and its constraint, macro and supply checks"
 	@echo "  equiv            equivalence of the globally placed netlist against the RTL"
 	@echo "  placed-def       DEF of the detailed placement"
@@ -152,7 +153,7 @@ $(ENGINE_BUILD)/global_place.done: $(ENGINE_STAMPS)/global_place $(ENGINE_BUILD)
 global-place: $(ENGINE_BUILD)/global_place.done
 
 # Detailed placement
-$(eval $(call stage_stamp,$(ENGINE_STAMPS)/place,$(ENGINE_STAMPS)/global_place))
+$(eval $(call stage_stamp,$(ENGINE_STAMPS)/place,$(ENGINE_STAMPS)/global_place $(ENGINE_DETAIL_PLACE_FILES)))
 
 $(ENGINE_BUILD)/place.done: $(ENGINE_STAMPS)/place $(ENGINE_BUILD)/global_place.done
 	rm -f $@

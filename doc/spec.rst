@@ -443,18 +443,20 @@ is 95.850 um high. The die is 113.076 x 98.010 um. The macro row then leaves
 a band of about 8 um along the port edge, and the logic columns carry most
 of the cells. The utilization at the floorplan is 51.8%.
 
-In the engine's own orientation the port edge is north:
+In the engine's own orientation the port edge is north. The positions are
+the macros' lower-left corners in die coordinates, as the layout places
+them (the core starts at x = 1.080 um):
 
 ====================== ========== ========== ====================================
 macro                  x (um)     orient     holds
 ====================== ========== ========== ====================================
-pair A, bits 127:0     0          MY         rows 0 to 255, pins east
-pair A, bits 255:128   39.22      R0         rows 0 to 255, pins west
-pair B, bits 127:0     55.94      MY         rows 256 to 511, pins east
-pair B, bits 255:128   95.16      R0         rows 256 to 511, pins west
+pair A, bits 255:128   1.080      MY         rows 0 to 255, pins east
+pair A, bits 127:0     37.800     R0         rows 0 to 255, pins west
+pair B, bits 255:128   58.520     MY         rows 256 to 511, pins east
+pair B, bits 127:0     95.276     R0         rows 256 to 511, pins west
 ====================== ========== ========== ====================================
 
-All four sit at y = 0. The pair muxes and the write data registers of each
+All four sit at y = 1.104 um, on the core's lower edge. The pair muxes and the write data registers of each
 pair are placed in its column, and the rest of the logic in the band along
 the port edge. Every signal pin is on the port edge, on M5. The load and
 save buses are in the middle of the edge, the clock pin at its centre, the
@@ -758,39 +760,57 @@ Every input of a module is tied low through its two tie cells, which take
 from timing repair by ``dont_touch``. The flop is left free for the tree
 builder, which stops on a held flop.
 
-Each spare flop is a sink of its level's free-running clock, balanced by
-the tree builder like every other register, and it is not in a scan chain
-(``D``, ``SE`` and ``SI`` tied low). A late change makes it a register by
-wiring ``D`` and ``QN`` only, so no cell of the clock tree changes. The
-flop has no reset pin, so a register that needs one takes the reset
-through its data input, as the design's own registers do. A change that
-also needs the register in a scan chain wires ``SE`` to ``scan_en`` and
-``SI`` from a neighbour in the chain, in metal as well, and the scan
-simulation then checks the longer chain. In the engine, the spare flops
-stop with the engine at its clock gate in the strip, so they add nothing to
-the idle figure. In the top they toggle in the idle window with the other
-ungated registers.
+The spare flops are not in a scan chain, and their clock pins are tied
+low with ``D``, ``SE`` and ``SI``, so each level's clock tree and its idle
+power are those of the function. A late change wires the flop's ``CLK`` to
+the leaf net of the register that it joins, which must come from ``clk``
+through buffers alone, and its ``D`` and ``QN``. The leaf gains one pin,
+and no cell of the tree changes. Trial layouts with the spare flops on the
+tree had up to 1,217 hold buffers at the top against 940 in release 2.0
+(run record leiria_ec_20).
 
-The modules are placed after global placement by a script that finds its
+A spare flop has no reset pin, so a register that needs one takes the
+reset through its data input, as the design's own registers do. A change that also needs the register in a
+scan chain wires ``SE`` to ``scan_en`` and ``SI`` from a neighbour in the
+chain, in metal as well, and the scan simulation then checks the longer
+chain.
+
+The modules are placed after detailed placement by a script that finds its
 places by query. It puts one module first at each point that a late change
-is most likely to reach: in the engine at the middle of the ``sym_``, the
-``ld_`` and the ``sv_`` port rows and at the middle of each SRAM's pins,
-and in the top at the distributor, the CDF store's logic, each store SRAM's
-pins, the assembler and each staging SRAM's pins. It then adds modules
-where they reach the most registers that no module reaches yet, until
-every register lies within 17 um of a module's middle, and legalization
-then places the module's cells around that point. The distance is counted
-in x plus y.
+is most likely to reach: in the engine at the middle of the ``sym_`` port
+row, at the middle of the load and save row (one module, because the two
+buses share one interleaved row) and at the middle of each SRAM's pins,
+and in the top at each engine's symbol pins, which the distributor drives,
+and at the pins of each store SRAM and each staging SRAM of the assembler.
+It then adds modules where they reach the most registers that no module
+reaches yet, until every register lies within 15 um of a module's middle.
+The distance is counted in x plus y. Each module's cells take the free
+sites nearest its middle, so no placed cell moves, and are fixed there.
+Modules keep 2 um from every macro and 6 um from the level's clock ports
+and every macro's clock pin, where the tree puts its first buffers and the
+SRAM clock leaves.
 
 A spare at distance *d* adds about 2 *d* of wire to the path that it
 joins. At SS an x1 gate slows by about 6.4 ps for each fF of load, and the
 wire carries about 0.17 fF per um, so each um of distance costs about
-2.2 ps. At 20 um that is about 44 ps, two thirds of the engine's worst
-setup slack at 1.1 GHz in release 2.0 (+64.9 ps). The specification
-therefore requires every register to have a complete unused module within
-20 um, measured to the farthest cell of the module, which leaves 3 um for
-the module's own extent and its legalization. A path that needs a longer
-reach takes the module's ``BUFx4``.
+2.2 ps. The gate's own delay (25 to 35 ps at SS) is paid wherever the
+spare stands, because the change needs the gate, so the distance rule
+budgets only the detour. At 20 um the detour is about 44 ps, two thirds of
+the engine's worst setup slack at 1.1 GHz in release 2.0 (+64.9 ps). The
+specification therefore requires every register of the frozen layout to
+have a complete unused module within 20 um, measured from the register's
+middle to the farthest cell of the module. The script aims at 15 um to the
+module's middle, which leaves 5 um for the module's own extent and for
+the moves of the registers in the later repairs. A path that needs a longer reach
+takes the module's ``BUFx4``. A path with less slack than a gate's delay
+and its detour is out of reach of a metal-only change, and a change there
+needs new base layers.
+
+The spares are RVT cells, so they add nothing to the SLVT share, and they
+are the only cells of the layout that do not serve the function until a
+late change takes them. Their count, share and worst distance are given
+in the README's targets table, from ``make spare-report`` on the frozen
+layouts.
 
 Release 2.1 removes release 2.0's spare groups (four groups of 15 cells
 beside the engine's adaptation unit and one block of 20 beside the top's
@@ -840,7 +860,14 @@ level           register                                 width loaded
 =============== ======================================== ===== ===============================
 
 In the engine, the flop gates ``writeback_enable`` and ``forward_enable``
-with one term each and adds a load mux and a reset gate. In the top, ``engine_data[21]`` of each symbol channel takes
+with one term each and adds a load mux and a reset gate. Synthesis builds
+the input register's load as the AND of the engine reset and
+``sym_valid``, and the ECO reuses that net: the flag's next value is the
+AO22 of that net with ``sym_data[21]`` and of the engine reset with the
+NOR2 of ``sym_valid`` and the flop's ``QN``. Synthesis also merges the two
+enables into one net, and the ECO script stops unless that net reaches
+only the clock gates of ``write_row`` and ``write_data`` and the gate of
+``write_pending`` and ``merged_valid``. In the top, ``engine_data[21]`` of each symbol channel takes
 the frame's copy instead of the tokenizer's bit, and FRAME_CONFIG reads bit
 29 back. The tokenizer's bit 21 then has no load in the symbol channels
 (``in_data[21]`` and the four ``entry[*][21]`` of each channel), so
@@ -856,16 +883,22 @@ routes the changed nets.
 =============== ======================================= ===================
 level           function                                spares
 =============== ======================================= ===================
-``tile_engine`` flag flop, its load mux and reset gate  module at the
-                and the ``sym_data[21]`` buffer          ``sym_`` row:
-                                                        SDFHx1, AO22x1,
-                                                        NOR2x1, BUFx2
+``tile_engine`` flag flop, its load mux and reset gate  module nearest the
+                                                        input register's
+                                                        load: SDFHx1,
+                                                        AO22x1, NOR2x1
+``tile_engine`` buffer of ``sym_data[21]``              module at the
+                                                        ``sym_`` row: BUFx4
 ``tile_engine`` gate of the merged write-back and       module nearest the
                 forward enable                          enable's driver:
                                                         AND2x2
-``leiria_ec``   FRAME_CONFIG[29], its load terms and    modules nearest the
-                read-back, the frame's copy and its      register block and
-                load terms, bit 21 to the four channels the distributor
+``leiria_ec``   FRAME_CONFIG[29], its load terms and    modules nearest
+                read-back, the frame's copy and its     FRAME_CONFIG, the
+                load terms                              response and the
+                                                        distributor's copy
+``leiria_ec``   bit 21 to the four channels             a BUFx4 half way
+                                                        to each side's
+                                                        channels
 =============== ======================================= ===================
 
 A path that misses its setup or hold target after the rewiring is mended

@@ -267,8 +267,8 @@ def spare_use(component, master, pins_of, tie_nets, clock_nets):
             if net is not None:
                 return f"{pin} drives {net}"
         elif pin == "CLK":
-            if net not in clock_nets:
-                return f"CLK on {net or 'no net'}, not a clock net"
+            if net not in clock_nets and net not in tie_nets:
+                return f"CLK on {net or 'no net'}, neither a clock net nor the module's tie"
         elif net not in tie_nets:
             return f"{pin} on {net or 'no net'}"
     return None

@@ -74,14 +74,17 @@ export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(LEIRIA_FLOW_DIR)/root_and_spares.tcl
-# Spare modules (specification, Spare cells): at the distributor, the CDF store's SRAM pins
-# and the assembler first, then wherever a register has no module within 17 um
-export SPARE_ANCHORS = cells:u_distributor* cells:u_store* macro_pins:fakeram7_256x256 cells:u_assembler* macro_pins:fakeram_256x64
+export POST_GLOBAL_PLACE_TCL = $(LEIRIA_FLOW_DIR)/clock_root.tcl
+# Spare modules (specification, Spare cells): at the engines' symbol pins, which the
+# distributor drives, and at the pins of the store and staging SRAMs first, then wherever a
+# register has no module within 15 um, in the free sites after detailed placement
+export SPARE_ANCHORS = macro_pins:tile_engine:sym_* macro_pins:fakeram7_256x256 macro_pins:fakeram_256x64
 export SPARE_DISTANCE = 20
-export SPARE_MARGIN = 3
-export SPARE_CLOCK = clk
-export POST_DETAIL_PLACE_TCL = $(LEIRIA_FLOW_DIR)/place_report.tcl
+export SPARE_MARGIN = 5
+export SPARE_MACRO_MARGIN = 2
+export SPARE_CLOCK_PORTS = clk hclk
+export SPARE_CLOCK_CLEAR = 6
+export POST_DETAIL_PLACE_TCL = $(LEIRIA_FLOW_DIR)/detail_place.tcl
 export SKIP_REPORT_METRICS = 1
 
 # Timing corners for repair, the macros' and engine's views in both

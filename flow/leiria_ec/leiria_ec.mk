@@ -16,8 +16,8 @@ TOP_BLACKBOXES := tile_engine
 TOP_CELL_CEILING := 28000
 TOP_FLOORPLAN_FILES := $(TOP_CONFIG) $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/scan_swap.tcl
 TOP_GLOBAL_PLACE_FILES := $(TOP_FLOW)/scan_stitch.tcl $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/pin_positions.tcl \
-	$(TOP_FLOW)/root_and_spares.tcl flow/common/spares.tcl
-TOP_PLACE_FILES := $(TOP_FLOW)/place_report.tcl
+	$(TOP_FLOW)/clock_root.tcl
+TOP_PLACE_FILES := $(TOP_FLOW)/place_report.tcl $(TOP_FLOW)/detail_place.tcl flow/common/spares.tcl
 
 # Engine views
 # The engine's own flow writes them; set TOP_ENGINE_VIEWS to a folder of stand-in views to work ahead of it.
@@ -32,8 +32,8 @@ help-top:
 	@echo "Targets of the top level:"
 	@echo "  top-synth              synthesis, engines as black boxes ($(TOP_SYNTH)/$(TOP).v)"
 	@echo "  top-floorplan          outline, engines, SRAMs, channels, taps and power grid"
-	@echo "  top-global-place       pins, clock root, spare cells and global placement"
-	@echo "  top-place              repair and detailed placement, timing at the slow corner"
+	@echo "  top-global-place       pins, clock root and global placement"
+	@echo "  top-place              repair, detailed placement, spare modules, timing at the slow corner"
 	@echo "  top-placed-def         DEF of the detailed placement"
 	@echo "  top-check-floorplan    channels, engines, macros, pins and layers on the placed DEF"
 	@echo "  test-check-top-floorplan  the top floorplan check on wrong inputs, which must fail"

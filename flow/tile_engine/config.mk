@@ -56,13 +56,17 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = 4
-# Spare modules (specification, Spare cells): at the symbol, load and save port rows and
-# at each SRAM's pins first, then wherever a register has no module within 17 um
-export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW_DIR)/spares.tcl
-export SPARE_ANCHORS = ports:sym_* ports:ld_* ports:sv_* macro_pins:fakeram_256x128
+# Spare modules (specification, Spare cells): at the symbol port row, at the load and save
+# row (one module, because the two buses share one interleaved row) and at each SRAM's pins
+# first, then wherever a register has no module within 15 um, in the free sites after detailed
+# placement. The spare flops take no clock until an ECO uses them.
+export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW_DIR)/spares.tcl
+export SPARE_ANCHORS = ports:sym_* ports:ld_* macro_pins:fakeram_256x128
 export SPARE_DISTANCE = 20
-export SPARE_MARGIN = 3
-export SPARE_CLOCK = clk
+export SPARE_MARGIN = 5
+export SPARE_MACRO_MARGIN = 2
+export SPARE_CLOCK_PORTS = clk
+export SPARE_CLOCK_CLEAR = 6
 
 # Timing corners for repair, the SRAM's one view in both
 export CORNERS = slow fast

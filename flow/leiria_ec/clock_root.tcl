@@ -1,4 +1,4 @@
-# Leiria-EC clock root and spare cells
+# Leiria-EC clock root
 
 proc microns {value} {
   return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
@@ -56,6 +56,3 @@ foreach engine $engines {
   puts [format "Clock root: %s for %s at %.3f %.3f" [$gate getName] [$engine getName] $root_x $y]
   incr index
 }
-
-# Make and place the spare modules
-source [file join [file dirname [file normalize [info script]]] .. common spares.tcl]
