@@ -366,13 +366,13 @@ note "bit 21 of the four engine boundary registers, each behind [lindex $clock_s
 # Each function takes its spares from the modules nearest the register that it feeds.
 set config_flop [spare_beside SDFH* $config_bank]
 if {$merged_hold_pin ne ""} {
-    set hold_nor [spare_beside NOR2* $config_bank]
+    set hold_nor [spare_beside NOR2x* $config_bank]
 }
 set config_inverter [spare_beside INVx1* $config_bank]
-set write_inverter [spare_beside NOR2* $config_bank]
-set held_gate [spare_beside OA22* $response_29]
-set read_gate [spare_beside OA22* $response_29]
-set read_inverter [spare_beside NOR2* $response_29]
+set write_inverter [spare_beside NOR2x* $config_bank]
+set held_gate [spare_beside OA22x* $response_29]
+set read_gate [spare_beside OA22x* $response_29]
+set read_inverter [spare_beside NOR2x* $response_29]
 set frame_flop [spare_beside SDFH* $frame_bank]
 set frame_inverter [spare_beside INVx3* $frame_bank]
 
@@ -426,7 +426,7 @@ proc and_or_of_spares {gate replaced output near} {
             1 { set pair [list [lindex $nets 0] [lindex $nets 0]] }
             2 { set pair $nets }
             3 {
-                set and [spare_beside AND2* $near]
+                set and [spare_beside AND2x* $near]
                 set joined [new_net "[$cell getName]_[string tolower $letter]"]
                 connect_pins $and [list A [lindex $nets 0] B [lindex $nets 1] Y $joined]
                 set pair [list $joined [lindex $nets 2]]
@@ -464,7 +464,16 @@ set frame_n [new_net frame_disable_cdf_update_n]
 set frame_value [new_net frame_disable_cdf_update]
 set write_29_n [pin_net [register {^u_registers\.wdata\[29\]\$}] QN]
 
-connect_pins $config_flop [list D $config_next QN $config_n]
+# Clock each new flop from the leaf of the register that it follows
+# The top's spare flops take no clock in the frozen layout. Each takes the leaf net of its
+# register, which must come from clk through buffers alone, so that the hold terms decide
+# every load as in the RTL.
+foreach register [list $config_bank $frame_bank] {
+    if {[lrange [source_of [pin_net $register CLK]] 0 1] ne {port clk}} {
+        utl::error FLW 969 "[plain [$register getName]] is not on an ungated leaf of clk"
+    }
+}
+connect_pins $config_flop [list D $config_next QN $config_n CLK [pin_net $config_bank CLK]]
 connect_pins $config_inverter [list A $config_n Y $config_value]
 connect_pins $write_inverter [list A $write_29_n Y $write_29]
 
@@ -486,7 +495,7 @@ connect_pins $held_gate [list A1 [pin_net $read_gate_29 A1] A2 [pin_net $read_ga
 connect_pins $read_gate [list A1 $config_read_n A2 $config_n B1 $read_held_n Y $read_next_n]
 connect_pins $read_inverter [list A $read_next_n Y $read_next]
 connect_pins $response_29 [list D $read_next]
-connect_pins $frame_flop [list D $frame_next QN $frame_n]
+connect_pins $frame_flop [list D $frame_next QN $frame_n CLK [pin_net $frame_bank CLK]]
 set replaced [dict create]
 foreach pin $frame_loaded_pins {
     dict set replaced $pin $config_value

@@ -194,15 +194,15 @@ proc driver_of {net} {
 }
 set valid_gate [driver_of $valid_load]
 set flop [spare_beside SDFH* $valid_gate]
-set hold_gate [spare_beside NOR2* $valid_gate]
-set load_gate [spare_beside AO22* $valid_gate]
+set hold_gate [spare_beside NOR2x* $valid_gate]
+set load_gate [spare_beside AO22x* $valid_gate]
 # The buffer of sym_data[21] comes from the module at the sym_ port row and drives the wire to
 # the flop, so the top sees the pin load of one BUFx4, as on every other input port.
 set pin_box [[$block findBTerm {sym_data[21]}] getBBox]
 set port_buffer [spare_near BUFx4* [$pin_box xMin] [$pin_box yMin]]
 # Take the gate of the enable from the module nearest the enable's driver, because at 909 ps
 # the enable of 265 clock gates has no time for a detour to the port row.
-set enable_gate [spare_beside AND2* [driver_of $enable]]
+set enable_gate [spare_beside AND2x* [driver_of $enable]]
 note "spares: flop [$flop getName], NOR2 [$hold_gate getName], AO22 [$load_gate getName], BUF [$port_buffer getName], AND2 [$enable_gate getName]"
 
 # Start the routing session of the edits
@@ -226,7 +226,15 @@ foreach iterm $enable_loads {
     move_pin $iterm $gated_enable
 }
 
-connect_pins $flop [list D $next QN $complement]
+# Clock the flag from the leaf of the input register
+# The spare flops take no clock in the frozen layout, and the input register's leaf must come
+# from clk through buffers alone.
+set input_register [register {sym_valid_q$*}]
+set leaf [[$input_register findITerm CLK] getNet]
+if {[lrange [source_of $leaf] 0 1] ne {port clk}} {
+    utl::error FLW 985 "The input register is not on an ungated leaf of clk"
+}
+connect_pins $flop [list D $next QN $complement CLK $leaf]
 connect_pins $hold_gate [list A $symbol_valid B $complement Y $held]
 connect_pins $load_gate [list A1 $valid_load A2 $buffered_21 B1 $held B2 $reset_n Y $next]
 connect_pins $enable_gate [list A $enable B $complement Y $gated_enable]
