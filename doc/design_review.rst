@@ -22,7 +22,9 @@ top's clock-gating bound, raised from 8 to 16 bits in release 2.0, had a
 review of the same kind before the recorded layout (K1 to K7). None of its
 findings changed the design. K1, K2 and K3 are answered with figures of
 the trial and recorded layouts, and K4 adds a rule to the integration
-notes.
+notes. Release 2.1's spare modules and metal-only ECO had a review of the
+same kind before the recorded layout (L1 to L12). L4 changed the design:
+the top's spare flops take no clock in the frozen layout.
 
 .. list-table::
    :header-rows: 1
@@ -684,3 +686,115 @@ notes.
        ``scan_en`` at 0, which the equivalence checks of both levels set,
        and ``test_mode`` is a free input on both sides.
      - ``make top-equiv`` and ``make eco-top-equiv``
+   * - L1
+     - The engine's flag cannot be built from a flop with only ``QN``, an
+       AO22, a NOR2 and a buffer, because its next value needs
+       ``sym_valid`` in both polarities.
+     - high
+     - No change. The frozen netlist already holds the AND of the engine
+       reset and ``sym_valid`` (the input register's load), so the next
+       value is the AO22 of that net with ``sym_data[21]`` and of the
+       reset with the NOR2 of ``sym_valid`` and ``QN``. The top's two
+       flops reuse the decode and hold terms of the gates that they
+       follow in the same way. The specification now names the nets.
+     - ``make eco-engine-equiv`` and ``make eco-top-equiv``, and the ECO
+       benches at gate level in the ECO sign-off
+   * - L2
+     - Synthesis may merge the write-back enable with the load's write
+       enable, and an ECO gate on that net would drop every load row of a
+       frame that starts while the flag is still set.
+     - high
+     - No change to the base. The ECO script walks the merged enable's
+       loads and stops unless they are only the clock gates of
+       ``write_row`` and ``write_data`` and the gate of
+       ``write_pending`` and ``merged_valid``. A gate on the load path
+       would also fail the equivalence proof with the patched RTL.
+     - the ECO script's own checks, ``make eco-engine-equiv``, ECO engine
+       bench runs ``no_update`` and ``update_turns``
+   * - L3
+     - The three ECO registers stay out of the scan chains, so the ECO
+       layouts are not full scan, and the flag flop captures whatever
+       ``sym_valid`` and ``sym_data[21]`` hold in shift.
+     - medium
+     - Not changed. The ECO registers were outside the chains in every
+       release since 1.0. Stitching them in is a metal change that the
+       specification describes for a later ECO. Listed among the README's
+       weaknesses.
+     - none: the scan simulation runs on the frozen netlists only
+   * - L4
+     - Spare flops on the top's free clock toggle in the idle window and
+       lengthen the top's tree.
+     - low
+     - Changed. The top's spare flops take no clock until an ECO wires
+       their ``CLK`` to the leaf of the register that they join. Trial
+       layouts with clocked flops had 1,217 hold buffers at the top
+       against 940 in release 2.0 (run record leiria_ec_20). The
+       engine's spare flops stay on its clock, behind the engine's gate.
+     - ``make idle-power`` and ``make idle-power-1100``
+   * - L5
+     - The flag's input paths at SS and 909 ps have no budget of their
+       own, and the new branch loads ``sym_valid``.
+     - low
+     - No change. The buffer of ``sym_data[21]`` comes from the module at
+       the ``sym_`` row, and the flop, its mux and its gate from the
+       module nearest the input register's load, so ``sym_valid`` gains
+       one AO22 pin beside its register.
+     - sign-off ``slack`` of ``tile_engine_eco_1100`` and flat timing of
+       the ECO layouts (``make eco-targets``)
+   * - L6
+     - Hold on a used spare flop's data pin can be mended only with the
+       modules' buffers, and a far module costs setup.
+     - low
+     - No change. The ECO script mends hold only with the free ``BUFx2``
+       nearest the endpoint, counts it among the spares used and fails if
+       hold is still missed after three rounds.
+     - sign-off hold of the four ECO configurations, FF and SS, both
+       modes
+   * - L7
+     - A used spare's tie net is routed again, so M1 and M2 change in
+       every module that the ECO touches, and a long new net on a gate
+       input can break an antenna rule that no diode may mend.
+     - medium
+     - No change. The frozen table's ``base_layers`` compares every cell
+       and filler, and ``make eco-masks`` names the layers that changed.
+       The antenna check runs on the ECO layouts.
+     - sign-off ``frozen`` and ``antenna`` of the ECO configurations,
+       ``make eco-masks``
+   * - L8
+     - The distance rule leaves out the spare gate's own delay, and after
+       the ECO the modules that it used are no longer complete.
+     - medium
+     - The specification now budgets only the detour, says which paths
+       are out of reach of a metal-only change, and applies the rule to
+       the frozen layout, measured to the farthest cell of a module on the
+       routed layout.
+     - ``make spare-report``
+   * - L9
+     - New clock sinks and moved cells shift the boundary balance on
+       which the engine's minimum input delays rest.
+     - medium
+     - The boundary budget is derived again on the 2.1 layouts.
+     - ``make boundary-budget``
+   * - L10
+     - The equivalence setup does not say how a netlist with spare flops
+       (``D`` tied, ``QN`` open) is compared.
+     - medium
+     - No change. The sign-off's equivalence compares the final netlist
+       with the RTL register by register from matching start states, and
+       unread spare flops are no register of the RTL. The ECO checks hold
+       ``scan_en`` at 0.
+     - sign-off ``equiv`` of all eight configurations,
+       ``make eco-engine-equiv`` and ``make eco-top-equiv``
+   * - L11
+     - The plan gives no count, share or threshold of the spares.
+     - low
+     - The spares are RVT cells. Their count, share and worst distance
+       are in the README's targets table.
+     - ``make spare-report``, ``make slvt-share``
+   * - L12
+     - The engine's macro table puts the four SRAMs on a row wider than
+       the core.
+     - low
+     - The table now gives the positions that the layout uses, in die
+       coordinates.
+     - ``make check-floorplan``
