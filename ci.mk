@@ -97,7 +97,8 @@ ci-all:
 # tree, so two runs never write one figures file. SIGNOFF_RELEASE=1 judges the release bars, which
 # compare the figures with those recorded by an earlier run with SIGNOFF_RECORD=1.
 SIGNOFF_OWN_CHECKS ?= arbiter-proof check-floorplan top-check-floorplan slvt-share idle-power idle-power-1100 sram-idle-clock flat-timing hold-buffers \
-	reset-sim reset-sim-netlist scan-sim top-equiv test-top-equiv eco-engine-equiv eco-top-equiv eco-targets views lef-check
+	reset-sim reset-sim-netlist scan-sim top-equiv test-top-equiv eco-engine-equiv eco-top-equiv eco-targets views lef-check \
+	spare-report eco-spare-report eco-masks
 
 .PHONY: signoff
 signoff:
