@@ -24,7 +24,7 @@ findings changed the design. K1, K2 and K3 are answered with figures of
 the trial and recorded layouts, and K4 adds a rule to the integration
 notes. Release 2.1's spare modules and metal-only ECO had a review of the
 same kind before the recorded layout (L1 to L12). L4 changed the design:
-the top's spare flops take no clock in the frozen layout.
+the spare flops take no clock in the frozen layouts.
 
 .. list-table::
    :header-rows: 1
@@ -725,11 +725,11 @@ the top's spare flops take no clock in the frozen layout.
      - Spare flops on the top's free clock toggle in the idle window and
        lengthen the top's tree.
      - low
-     - Changed. The top's spare flops take no clock until an ECO wires
-       their ``CLK`` to the leaf of the register that they join. Trial
-       layouts with clocked flops had 1,217 hold buffers at the top
-       against 940 in release 2.0 (run record leiria_ec_20). The
-       engine's spare flops stay on its clock, behind the engine's gate.
+     - Changed. The spare flops of both levels take no clock until an ECO
+       wires their ``CLK`` to the leaf of the register that they join, so
+       they cost nothing in the idle window and the tree is that of the
+       function. Trial layouts with clocked flops had 1,217 hold buffers at
+       the top against 940 in release 2.0 (run record leiria_ec_20).
      - ``make idle-power`` and ``make idle-power-1100``
    * - L5
      - The flag's input paths at SS and 909 ps have no budget of their
