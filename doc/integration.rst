@@ -210,7 +210,10 @@ Support for the frame header's disable_cdf_update flag comes as a late ECO
 on the signed-off layouts. The RTL change is kept as a patch, and layout
 scripts wire spare cells into the routed database of each level, so the
 ECO changes no pin, outline or macro position, and the LEF, the port
-budgets and the bump assumptions above hold for both layouts.
+budgets and the bump assumptions above hold for both layouts. From
+release 2.1 the ECO is a metal-only change: it adds, removes, moves and
+resizes no cell, and the base layers and fill of each level are those of
+the frozen layout.
 
 With the ECO, FRAME_CONFIG bit 29 is DISABLE_CDF_UPDATE. It reads back as
 written, is 0 after a ``rst_n`` reset, and is taken with the other frame
@@ -262,3 +265,73 @@ Throughput                         497.51 / 550.06       1990.05 / 2200.22
 
 The 1.1 GHz idle figure is that of the frozen layout, which differs from
 the ECO layout only in the ECO's cells.
+
+
+Spare cells
+-----------
+
+Each level carries spare modules in its base layers, so that a later
+change needs metal masks alone. A module holds 17 RVT cells: ``INVx1``,
+``INVx3``, two ``BUFx2``, ``BUFx4``, ``NAND2x1``, ``NOR2x1``, ``AND2x2``,
+``AOI22x1``, ``OAI22x1``, ``AO22x1``, ``OA22x2``, ``XOR2x1``, ``AO222x2``,
+a scan flop ``SDFHx1`` and two tie-low cells. Every input is tied low,
+every output is open, and the flop's clock pin is tied low as well. The
+cells are named ``spare_NN_kind_K`` by module, so a script finds them by
+name and place.
+
+=====================================  ==================  ==================
+Figure (frozen layouts)                Engine              Top
+=====================================  ==================  ==================
+Modules, spare cells                   21, 357             58, 986
+Share of placed cells, fill left out   2.32%               3.63%
+Worst register distance to a complete  19.41 um            19.66 um
+module (x plus y, farthest cell)
+=====================================  ==================  ==================
+
+In the engine, modules stand at the ``sym_`` port row (module 00, beside
+``sym_data[21]``), at the load and save row and at each SRAM's pins. In the
+top they stand at each engine's symbol pins, at the store and staging
+SRAMs' pins, and wherever else a register would otherwise have none within
+20 um, the channels between the store SRAMs included. ``make
+spare-report`` lists every module with its place.
+
+A later ECO takes its cells from the modules nearest the logic that it
+changes and wires them in metal. A spare flop becomes a register when its
+``D``, ``QN`` and ``CLK`` are wired, its clock from the leaf net of a
+register nearby that comes from ``clk`` through buffers alone, so no cell
+of the clock tree changes. It has no reset pin and is outside the scan
+chains, so a reset goes through its data input, and a register that must
+be scanned also takes ``SE`` and ``SI`` in metal. Hold misses are mended
+with the nearest free ``BUFx2``, and long nets with a ``BUFx4``. The
+scripts of ``flow/eco`` do all of this for disable_cdf_update, and stop if
+a cell would be added, moved or resized.
+
+disable_cdf_update takes 7 spares in each engine (the flag flop, its AO22
+and NOR2, the ``BUFx4`` of ``sym_data[21]`` from module 00, the enable's
+``AND2x2`` and two ``BUFx2`` for hold) and 15 at the top (the two flops,
+their load terms from ``AND2x2``, ``AO22x1``, ``NOR2x1`` and the
+inverters, the read-back from two ``OA22x2`` and a ``NOR2x1``, and a
+``BUFx4`` for each side of the strip). After it, each engine has 16
+complete modules of 21 and the top 54 of 58:
+
+=========================  =================  =================
+Left after the ECO         Engine             Top
+=========================  =================  =================
+SDFHx1                     20                 56
+BUFx2                      40                 116
+BUFx4                      20                 56
+AND2x2                     20                 55
+AO22x1, NOR2x1             20, 20             56, 56
+OA22x2                     21                 56
+INVx1, INVx3               21, 21             57, 57
+Every other kind           21                 58
+=========================  =================  =================
+
+The ECO changes 10 masks in the engine (M2 to M6 and V1 to V5) and 12 at
+the top (M2 to M7 and V1 to V6), from a layer-by-layer comparison of the
+frozen and ECO GDS (``make eco-masks``). M1 and the base layers are equal.
+The masks above M6 in the engine and above M7 at the top are held, and the
+sign-off's frozen table checks them. The others stay open because the
+changed nets, and the neighbours that the router moves to route them, use
+them, up to M6 in the engine and up to M7 for the frame's copy across the
+strip at the top.

@@ -84,9 +84,11 @@ only as follows:
   ``build/eco/leiria_ec``: ``tile_engine_eco.v``, ``tile_engine_eco.def``
   and ``tile_engine_eco.gds``, and the same names for ``leiria_ec``.
 - ``[frozen]`` compares the ECO layout with the frozen final DEF of its
-  level. Ports, logic, clock tree, pins, pin order, outline and placement
-  must be unchanged, except for the new flops and the registers that take
-  the flag.
+  level. Ports, logic, clock tree, pins, pin order, outline, placement and
+  the base layers, fill included, must be unchanged, except for the spare
+  flops that become the new registers and the registers that take the
+  flag. The layers that no ECO net uses are held too: above M6 in the
+  engine and above M7 at the top.
 - The top takes the ECO engine as its partition, with its views in
   ``build/eco/tile_engine/views`` and the report of its own sign-off run
   in ``build/signoff/tile_engine_eco``.
@@ -158,15 +160,19 @@ These tests follow the frozen design and change with the tests patch.
 Layout ECO
 ----------
 
-The layout ECO changes the frozen routed databases of both levels by hand,
-with the spare cells that each level carries, and leaves every other cell
-where it stands. The scripts in ``flow/eco`` trace the nets that the change
-joins from register names, check that the logic around them is what they
-expect, and stop with an error where it is not. They then wire the spares,
-take the wires off the nets whose pins changed, route those nets again and
-extract the result. Timing repair runs only where a corner has negative
-slack. The GDS comes from the flow's own merge, on a results folder whose
-final DEF is the ECO's.
+The layout ECO changes the frozen routed databases of both levels in metal
+alone, with the spare modules that each level carries in its base layers
+(see *Leiria-EC specification*, Spare cells). The scripts in ``flow/eco``
+trace the nets that the change joins from register names, check that the
+logic around them is what they expect, and stop with an error where it is
+not. They take each spare from the module nearest the logic that it joins,
+wire it, take the wires off the nets whose pins changed, route those nets
+again and extract the result. A hold miss that the ECO makes is mended with
+the nearest free ``BUFx2`` in front of its endpoint, in up to three rounds,
+and a setup miss stops the script. The scripts end by comparing every cell,
+filler and pin with the frozen database, and stop on any cell that was
+added, removed, moved or resized. The GDS comes from the flow's own merge,
+on a results folder whose final DEF is the ECO's.
 
 The targets are in ``eco/layout.mk``. Point them at a copy of the signed-off
 results with ``ENGINE_ECO_FROZEN`` and ``TOP_ECO_FROZEN`` (the folders with
@@ -195,35 +201,38 @@ changes no blockage. Its Liberty changes by the new arcs of
 Top
 ~~~
 
-The top uses ten of the 22 spare cells beside the distributor, and two
-copies of existing gates:
+The top takes 15 spares from four modules. The register block's module
+(``spare_12``) gives FRAME_CONFIG[29] and its load terms, the distributor's
+(``spare_23``) the frame's copy, ``spare_40`` the read-back and
+``spare_55`` the second buffer across the strip:
 
 ============================== ==============================================
 cells                          function
 ============================== ==============================================
-``spare_dffhqnx1_0``,          FRAME_CONFIG[29] (``u_registers``), which
-``disable_cdf_update_load``,   loads through a copy of INIT_BANK's AND-OR
-``spare_invx2_0``,             gate, with the flop's value and bit 29 of the
-``spare_nor2x1_0``             write data on the copy's value and data pins,
-                               and the NOR2 inverting ``wdata[29]``
-``spare_oa22x2_0``,            bit 29 of the register response: the old two
-``spare_oa22x2_1``,            terms of ``response_data[29]`` with the
-``spare_nor2x1_1``             FRAME_CONFIG read select added
-``spare_dffhqnx1_1``,          the frame's copy in the distributor, which
-``frame_disable_cdf_update_``  loads at FRAME_START through a copy of the
-``load``, ``spare_invx2_1``    gate of the distributor's INIT_BANK copy
-``spare_bufx2_0``,             the copy to bit 21 of the east channel and of
-``spare_bufx2_1``              the three west channels
+``SDFHx1``, ``AND2x2``,        FRAME_CONFIG[29] (``u_registers``), which
+``AO22x1``, ``INVx1``,         loads through the terms of INIT_BANK's AND-OR
+``NOR2x1``                     gate rebuilt from an AND2 and an AO22, with the
+                               flop's value and bit 29 of the write data in
+                               place of bit 28's, and the NOR2 inverting
+                               ``wdata[29]``
+``OA22x2`` (two), ``NOR2x1``   bit 29 of the register response: the old two
+                               terms of ``response_data[29]`` with the
+                               FRAME_CONFIG read select added
+``SDFHx1``, ``AND2x2``,        the frame's copy in the distributor, which
+``AO22x1``, ``INVx3``          loads at FRAME_START through the terms of the
+                               gate of the distributor's INIT_BANK copy
+``BUFx4`` (two)                the copy to bit 21 of the west and east
+                               channels, each half way to its channels
 ============================== ==============================================
 
-Synthesis gives INIT_BANK's load gate whatever AND-OR form suits the
-netlist (an AO32 with separate hold and load terms in release 1.0, an AO32
-or AO33 with the core reset and the decode inside the terms in release
-1.1), so the script copies the gate rather than rebuilding its terms. It
-checks that one term takes the register's value and another the write
-data, and that the other inputs reach the core reset's synchronizer. The
-copies are placed beside the spares and legalized with every other cell
-locked.
+Each new flop takes its clock from the leaf net of the register that it
+follows (``u_registers.init_bank`` and ``u_distributor.init_bank``), which
+the script checks to be an ungated leaf of ``clk``. Synthesis gives
+INIT_BANK's load gate whatever AND-OR form suits the netlist (an AO32 or an
+AO33), so the script rebuilds its terms: a term of three inputs takes an
+``AND2x2`` for two of them, and two terms go into an ``AO22x1``. It checks
+that one term takes the register's value and another the write data, and
+that the other inputs reach the core reset's synchronizer.
 
 The D pin of each channel's ``engine_data[21]`` takes the copy. These
 registers load behind the channel's clock gate, so no hold term is needed.
@@ -251,8 +260,8 @@ from ``rst_n`` and ``hresetn`` held low for four cycles, with ``clk`` and
 ``hclk`` as clocks and ``scan_en`` held low. The scan outputs are taken off
 both designs, because chains 16 to 19 exist only in the layout.
 
-The check of the top does not decide. It ends with exit 2 (INCONCLUSIVE,
-budget exhausted) after an hour, because it finds no relation between the
-registers of the two designs and leaves the 256 clock gates of synthesis
-without a partner. It is therefore no pass. Without ``unset_registers``
-and ``clock_gates`` it ended the same way after half an hour.
+The check proves the ECO netlist equivalent to the patched RTL (verdict
+EQUIVALENT, exit 0), with the registers free rather than paired one to
+one, registers that no reset sets chosen after the reset, and the clock
+gates taken as enables. An undecided point or a budget run out ends with
+exit 2, which ``make eco-top-equiv`` counts as a failure.
