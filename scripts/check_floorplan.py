@@ -13,6 +13,7 @@ MACRO_MASTER = "fakeram_256x128"
 MACRO_ORIENTATIONS = ["MY", "R0", "MY", "R0"]
 DEF_ORIENTATIONS = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_")
+SPARE = re.compile(r"^spare_\d+_")
 PASS_THROUGH = re.compile(r"^(BUF|HB\d)\w*_ASAP7|^(CK)?INV\w*_ASAP7")
 
 failures = []
@@ -322,7 +323,10 @@ def check_chains(design, directions, settings):
                         found.extend(next_stage(net_of[(owner, out_pin)], seen))
         return found
 
-    scan_flops = {name for name, (master, *_) in components.items() if SCAN_FLOP.match(master)}
+    # Spare flops stay outside the chains until an ECO takes them
+    spares = {name for name, (master, *_) in components.items() if SCAN_FLOP.match(master) and SPARE.match(name)}
+    scan_flops = {name for name, (master, *_) in components.items() if SCAN_FLOP.match(master)} - spares
+    print(f"  {len(spares)} spare flops outside the chains")
     stitched = set()
     lengths = []
     failures_before = len(failures)

@@ -23,6 +23,7 @@ STAGING_MASTER = "fakeram_256x64"
 CORE_CHAINS = [16, 17, 18]
 FABRIC_CHAIN = 19
 PASS_THROUGH = re.compile(r"^(BUF|HB|INV|CKINV)")
+SPARE = re.compile(r"^spare_\d+_")
 PIN_EDGES = [
     ("sym_*", "west"),
     ("m_axis_*", "east"),
@@ -381,7 +382,10 @@ def check_chains(design, components, net_of):
         passed("chains 0 to 15 pass from their ports to the engines and back")
 
     # Follow the top's own chains
-    scan_flops = {name for name, item in components.items() if item[0].startswith("SDF")}
+    # Spare flops stay outside the chains until an ECO takes them
+    spares = {name for name in components if SPARE.match(name) and components[name][0].startswith("SDF")}
+    scan_flops = ({name for name, item in components.items() if item[0].startswith("SDF")}) - spares
+    print(f"  {len(spares)} spare flops outside the chains")
     stitched = set()
     lengths = {}
     for chain in CORE_CHAINS + [FABRIC_CHAIN]:
