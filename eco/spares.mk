@@ -22,6 +22,7 @@ help-spares:
 	@echo "                     of ECO_HELD_LAYERS (names or numbers, comma separated) differs"
 	@echo "  test-spare-report  small levels: good, a far register and a used spare, unreadable input"
 	@echo "  test-mask-diff     two small GDS files that differ on one layer, held layers, unreadable input"
+	@echo "  spare-pictures     SVG of each ECO layout with its modules, complete or used (SPARE_PICTURE_PREFIX)"
 
 # Frozen levels
 .PHONY: spare-report
@@ -69,3 +70,13 @@ test-spare-report:
 .PHONY: test-mask-diff
 test-mask-diff:
 	PYTHON_EXE=$(MASK_DIFF_PYTHON) tests/mask_diff/run.sh
+
+# Pictures of the ECO layouts with their spare modules, for the run records
+SPARE_PICTURE_PREFIX ?= runs/spares
+
+.PHONY: spare-pictures
+spare-pictures:
+	python3 scripts/spare_picture.py --def $(ENGINE_ECO_OUTPUT).def $(addprefix --lef ,$(SPARE_ENGINE_LEFS)) \
+		--title "tile_engine, ECO layout" --svg $(SPARE_PICTURE_PREFIX)_$(ENGINE).svg
+	python3 scripts/spare_picture.py --def $(TOP_ECO_OUTPUT).def $(addprefix --lef ,$(SPARE_TOP_LEFS)) \
+		--title "leiria_ec, ECO layout" --svg $(SPARE_PICTURE_PREFIX)_$(TOP).svg
