@@ -600,9 +600,13 @@ after a read.
 Power grid
 ~~~~~~~~~~
 
-Inside the engine the standard-cell rails are joined by M5 and M6 straps,
-which also reach the macros' M4 supply pins, and the M6 straps are the
-engine's supply pins. The top joins them with M7 straps and carries M8 and
+Inside the engine the standard-cell rails are joined by M5 straps every
+2.7 um and M6 straps every 5.4 um, which also reach the macros' M4 supply
+pins, and the M6 straps are the engine's supply pins. Release 2.1 halved
+the M5 pitch, because with the spare modules the tree builder put its root
+buffer beside the right column's SRAM, where the drop reached 0.91% with
+M5 straps every 5.4 um and 0.28% with straps every 2.7 um (run record
+leiria_ec_20). The top joins them with M7 straps and carries M8 and
 M9 as a mesh over the whole block, fed from the chip's bumps as
 *Leiria-EC integration notes* states. The static-drop limit of 3% of the supply is
 shared between the levels, because their drops add: 0.8% inside a
