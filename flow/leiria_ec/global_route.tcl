@@ -29,6 +29,37 @@ foreach port $::env(CASE_PORTS) {
   dict set nets [get_full_name [get_nets -of_objects [get_ports $port]]] $port
 }
 buffer_on_routes $nets
+
+# Buffer the long nets behind the case ports
+# Repair sees no slew behind them either, and in run leiria_ec_20 an inverter of test_mode drove
+# 100 um up the strip and broke the slew limit at sign-off. A net of the inverters and buffers that
+# the ports drive gets a buffer half way if it spans more than 40 um.
+proc case_tree_nets {net seen} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] || [dict exists $seen [$inst getName]]} {
+      continue
+    }
+    dict set seen [$inst getName] 1
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL"} {
+      lappend found $output {*}[case_tree_nets $output $seen]
+    }
+  }
+  return $found
+}
+set nets {}
+foreach port $::env(CASE_PORTS) {
+  foreach net [case_tree_nets [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects [get_ports $port]]]] [dict create]] {
+    set box [$net getTermBBox]
+    if {[$box getDX] + [$box getDY] > 40 * [[ord::get_db_block] getDbUnitsPerMicron]} {
+      dict set nets [$net getName] $port
+    }
+  }
+}
+puts "grt: [dict size $nets] long nets behind the case ports"
+buffer_on_routes $nets
 for {set round 1} {$round <= 4} {incr round} {
   estimate_parasitics -global_routing
   set nets [slow_nets $::env(SLEW_AIM)]
@@ -53,7 +84,9 @@ check_placement -verbose
 estimate_parasitics -global_routing
 
 # Buffer the nets that the repair made slow
-for {set round 1} {$round <= 2} {incr round} {
+# The count stops falling by the fourth round (16 to 21 nets left in run leiria_ec_20), and the
+# detailed-route hook takes the rest.
+for {set round 1} {$round <= 4} {incr round} {
   estimate_parasitics -global_routing
   set nets [slow_nets $::env(SLEW_AIM)]
   puts "grt: after repair, round $round, [dict size $nets] slow nets"
