@@ -70,6 +70,27 @@ elsewhere) hold registers up to 40 um from the strip's bands, so modules
 keep only 2 um from the macros. With 5 um no module fits the root gap, and
 in trial 7 the registers there were 53 um from the nearest module.
 
+Static drop and a slow test net
+-------------------------------
+
+The engine of trial 13 failed the sign-off's static drop: 0.905% against
+0.8%, at the tree's root buffer (``clkbuf_0_clk``, a BUFx16f) beside the
+right column's SRAM. Away from the root the worst point was 0.72%, at the
+same strap as release 2.0's worst (0.55%). Moving the root onto the
+nearest M5 strap changed nothing, because it already stood on one, and
+moving it to the next strap clear of the SRAM gave 0.81% at a leaf buffer
+of the same strap and 553 hold buffers. With the M5 straps every 2.7 um
+instead of 5.4 um, the drop fell to 0.28% at 995 MHz and 0.31% at
+1.1 GHz, and the engine's placement and tree stayed as they were
+(trial 14, 501 hold buffers).
+
+The top built on that engine failed the slew limit on one net: an
+inverter of ``test_mode`` drove 100 um up the strip, 0.370 ns at SS
+against 0.32 ns. The flow's repair sees no slew behind a port under case
+analysis, and it buffered only the port's own net. The global-route hook
+now buffers every net of that port's inverters and buffers that spans
+more than 40 um (trial 15).
+
 The kept layouts
 ----------------
 

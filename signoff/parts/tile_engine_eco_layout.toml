@@ -16,8 +16,8 @@ start = "$build/tile_engine/flow/results/6_final.def"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline", "placement", "base_layers"]
 # Layers that the ECO nets need not use, held with their wires, vias and fill
 layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
-except = ["spare_14_sdfhx1_0", "u_path.write_pending", "u_path.merged_valid", "u_path.write_row", "u_path.write_data"]
-reason = "spare flop spare_14_sdfhx1_0 is the new disable_update, which holds bit 21 of the symbol word, and it gates the write-back (write_pending) and the forwarding (merged_valid) of cdf_path and the load of the row held for both"
+except = ["spare_06_sdfhx1_0", "u_path.write_pending", "u_path.merged_valid", "u_path.write_row", "u_path.write_data"]
+reason = "spare flop spare_06_sdfhx1_0 is the new disable_update, which holds bit 21 of the symbol word, and it gates the write-back (write_pending) and the forwarding (merged_valid) of cdf_path and the load of the row held for both"
 
 # Reserved bits of the symbol word
 [[allow]]
