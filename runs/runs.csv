@@ -57,3 +57,11 @@ tile_engine_eco_06,2026-12-25,tile_engine,release,75.1,0.0,2.9,,0,2246.0,df6587e
 tile_engine_eco_1100_03,2026-12-25,tile_engine,release,37.1,0.0,2.9,,0,2246.0,df6587e,release 2.0; ECO engine at 1.1 GHz repeats tile_engine_eco_1100_02; SIGNOFF PASS under --release
 leiria_ec_eco_06,2026-12-25,leiria_ec,release,100.5,0.0,3.4,,0,3813.0,df6587e,release 2.0; ECO top at 995 MHz repeats leiria_ec_eco_05; idle 10.31%; SIGNOFF PASS under --release
 leiria_ec_eco_1100_02,2026-12-25,leiria_ec,release,51.5,0.0,3.4,,0,3813.0,df6587e,release 2.0; ECO top at 1.1 GHz repeats leiria_ec_eco_1100_01; SIGNOFF PASS under --release
+tile_engine_13,2026-12-25,tile_engine,signoff,120.2,0.0,1.9,3,0,2278.3,63f9198,release 2.1 record; spare modules in the free sites; M5 straps every 2.7 um; drop 0.28%; 501 hold buffers; SIGNOFF PASS
+tile_engine_1100_04,2026-12-25,tile_engine,signoff,31.8,0.0,1.9,3,0,2278.3,63f9198,release 2.1 record at 1.1 GHz; drop 0.31%; SIGNOFF PASS
+leiria_ec_21,2026-12-25,leiria_ec,signoff,71.3,0.0,3.0,15,0,3919.4,63f9198,release 2.1 record; 57 spare modules; 574 hold buffers; idle 10.37%; drop 1.97%; SIGNOFF PASS
+leiria_ec_1100_04,2026-12-25,leiria_ec,signoff,22.3,0.0,3.0,15,0,3919.4,63f9198,release 2.1 record at 1.1 GHz; idle 10.32%; drop 2.18%; SIGNOFF PASS
+tile_engine_eco_07,2026-12-25,tile_engine,signoff,121.2,0.0,1.8,,0,2278.3,63f9198,release 2.1 metal-only ECO; 5 spares; 0 cells added, removed, resized or moved; 10 masks; SIGNOFF PASS
+tile_engine_eco_1100_04,2026-12-25,tile_engine,signoff,31.8,0.0,1.8,,0,2278.3,63f9198,release 2.1 metal-only ECO at 1.1 GHz; SIGNOFF PASS
+leiria_ec_eco_07,2026-12-25,leiria_ec,signoff,72.4,0.0,3.0,,0,3919.4,63f9198,release 2.1 metal-only ECO; 15 spares; 0 cells added, removed, resized or moved; 12 masks; SIGNOFF PASS
+leiria_ec_eco_1100_03,2026-12-25,leiria_ec,signoff,23.4,0.0,3.0,,0,3919.4,63f9198,release 2.1 metal-only ECO at 1.1 GHz; SIGNOFF PASS

@@ -3,131 +3,131 @@ leiria_ec,bench_cycles,128061
 leiria_ec,bench_idle_end_ns,134912
 leiria_ec,bench_idle_start_ns,130892
 leiria_ec,bench_msymbols_per_s,1990.05
-leiria_ec,cell_area_um2,3812.77
+leiria_ec,cell_area_um2,3919.38
 leiria_ec,core_area_um2,28315.2
 leiria_ec,die_area_um2,74614.3
 leiria_ec,excepted_endpoints,2394
 leiria_ec,exceptions,18
-leiria_ec,hold_slack_ns,0.003397
+leiria_ec,hold_slack_ns,0.002972
 leiria_ec,max_delays_ns,5.005
 leiria_ec,period_ns,1.005
-leiria_ec,power_mw,198.388
-leiria_ec,setup_slack_ns,0.101931
-leiria_ec,synth_cells,15625
+leiria_ec,power_mw,198.024
+leiria_ec,setup_slack_ns,0.071266
+leiria_ec,synth_cells,15596
 leiria_ec,timed_endpoints,29377
-leiria_ec,wire_length_um,550211
+leiria_ec,wire_length_um,561959
 leiria_ec_1100,bench_cycles,140568
 leiria_ec_1100,bench_idle_end_ns,133499
 leiria_ec_1100,bench_idle_start_ns,129863
 leiria_ec_1100,bench_msymbols_per_s,2200.22
-leiria_ec_1100,cell_area_um2,3812.77
+leiria_ec_1100,cell_area_um2,3919.38
 leiria_ec_1100,core_area_um2,28315.2
 leiria_ec_1100,die_area_um2,74614.3
 leiria_ec_1100,excepted_endpoints,2394
 leiria_ec_1100,exceptions,18
-leiria_ec_1100,hold_slack_ns,0.003397
+leiria_ec_1100,hold_slack_ns,0.002972
 leiria_ec_1100,max_delays_ns,5.914
 leiria_ec_1100,period_ns,0.909
-leiria_ec_1100,power_mw,219.023
-leiria_ec_1100,setup_slack_ns,0.052931
-leiria_ec_1100,synth_cells,15625
+leiria_ec_1100,power_mw,218.624
+leiria_ec_1100,setup_slack_ns,0.022266
+leiria_ec_1100,synth_cells,15596
 leiria_ec_1100,timed_endpoints,29377
-leiria_ec_1100,wire_length_um,550211
+leiria_ec_1100,wire_length_um,561959
 leiria_ec_eco,bench_cycles,128061
 leiria_ec_eco,bench_idle_end_ns,134912
 leiria_ec_eco,bench_idle_start_ns,130892
 leiria_ec_eco,bench_msymbols_per_s,1990.05
-leiria_ec_eco,cell_area_um2,3813.03
+leiria_ec_eco,cell_area_um2,3919.38
 leiria_ec_eco,core_area_um2,28315.2
 leiria_ec_eco,die_area_um2,74614.3
 leiria_ec_eco,excepted_endpoints,2400
 leiria_ec_eco,exceptions,18
-leiria_ec_eco,hold_slack_ns,0.003397
+leiria_ec_eco,hold_slack_ns,0.002972
 leiria_ec_eco,max_delays_ns,5.005
 leiria_ec_eco,period_ns,1.005
-leiria_ec_eco,power_mw,198.413
-leiria_ec_eco,setup_slack_ns,0.100451
-leiria_ec_eco,synth_cells,22673
+leiria_ec_eco,power_mw,198.043
+leiria_ec_eco,setup_slack_ns,0.072449
+leiria_ec_eco,synth_cells,23142
 leiria_ec_eco,timed_endpoints,29390
-leiria_ec_eco,wire_length_um,551146
+leiria_ec_eco,wire_length_um,562509
 leiria_ec_eco_1100,bench_cycles,140568
 leiria_ec_eco_1100,bench_idle_end_ns,133499
 leiria_ec_eco_1100,bench_idle_start_ns,129863
 leiria_ec_eco_1100,bench_msymbols_per_s,2200.22
-leiria_ec_eco_1100,cell_area_um2,3813.03
+leiria_ec_eco_1100,cell_area_um2,3919.38
 leiria_ec_eco_1100,core_area_um2,28315.2
 leiria_ec_eco_1100,die_area_um2,74614.3
 leiria_ec_eco_1100,excepted_endpoints,2400
 leiria_ec_eco_1100,exceptions,18
-leiria_ec_eco_1100,hold_slack_ns,0.003397
+leiria_ec_eco_1100,hold_slack_ns,0.002972
 leiria_ec_eco_1100,max_delays_ns,5.914
 leiria_ec_eco_1100,period_ns,0.909
-leiria_ec_eco_1100,power_mw,219.051
-leiria_ec_eco_1100,setup_slack_ns,0.051451
-leiria_ec_eco_1100,synth_cells,22673
+leiria_ec_eco_1100,power_mw,218.645
+leiria_ec_eco_1100,setup_slack_ns,0.023449
+leiria_ec_eco_1100,synth_cells,23142
 leiria_ec_eco_1100,timed_endpoints,29390
-leiria_ec_eco_1100,wire_length_um,551146
+leiria_ec_eco_1100,wire_length_um,562509
 tile_engine,bench_cycles,5092
 tile_engine,bench_idle_end_ns,5945.08
 tile_engine,bench_idle_start_ns,1925.08
 tile_engine,bench_msymbols_per_s,497.51
-tile_engine,cell_area_um2,2245.12
+tile_engine,cell_area_um2,2278.3
 tile_engine,core_area_um2,10631.3
 tile_engine,die_area_um2,11082.6
 tile_engine,excepted_endpoints,0
 tile_engine,exceptions,2
-tile_engine,hold_slack_ns,0.002924
+tile_engine,hold_slack_ns,0.00193
 tile_engine,period_ns,1.005
-tile_engine,power_mw,37.5347
-tile_engine,setup_slack_ns,0.142943
+tile_engine,power_mw,37.4398
+tile_engine,setup_slack_ns,0.120152
 tile_engine,synth_cells,10631
 tile_engine,timed_endpoints,14770
-tile_engine,wire_length_um,199514
+tile_engine,wire_length_um,199874
 tile_engine_1100,bench_cycles,5092
 tile_engine_1100,bench_idle_end_ns,5377.19
 tile_engine_1100,bench_idle_start_ns,1741.19
 tile_engine_1100,bench_msymbols_per_s,550.06
-tile_engine_1100,cell_area_um2,2245.12
+tile_engine_1100,cell_area_um2,2278.3
 tile_engine_1100,core_area_um2,10631.3
 tile_engine_1100,die_area_um2,11082.6
 tile_engine_1100,excepted_endpoints,0
 tile_engine_1100,exceptions,2
-tile_engine_1100,hold_slack_ns,0.002924
+tile_engine_1100,hold_slack_ns,0.00193
 tile_engine_1100,period_ns,0.909
-tile_engine_1100,power_mw,41.4497
-tile_engine_1100,setup_slack_ns,0.06488
+tile_engine_1100,power_mw,41.3454
+tile_engine_1100,setup_slack_ns,0.031799
 tile_engine_1100,synth_cells,10631
 tile_engine_1100,timed_endpoints,14770
-tile_engine_1100,wire_length_um,199514
+tile_engine_1100,wire_length_um,199874
 tile_engine_eco,bench_cycles,5092
 tile_engine_eco,bench_idle_end_ns,5945.08
 tile_engine_eco,bench_idle_start_ns,1925.08
 tile_engine_eco,bench_msymbols_per_s,497.51
-tile_engine_eco,cell_area_um2,2245.96
+tile_engine_eco,cell_area_um2,2278.3
 tile_engine_eco,core_area_um2,10631.3
 tile_engine_eco,die_area_um2,11082.6
 tile_engine_eco,excepted_endpoints,0
 tile_engine_eco,exceptions,2
-tile_engine_eco,hold_slack_ns,0.002927
+tile_engine_eco,hold_slack_ns,0.001827
 tile_engine_eco,period_ns,1.005
-tile_engine_eco,power_mw,37.5408
-tile_engine_eco,setup_slack_ns,0.075071
-tile_engine_eco,synth_cells,13614
+tile_engine_eco,power_mw,37.4433
+tile_engine_eco,setup_slack_ns,0.121168
+tile_engine_eco,synth_cells,13982
 tile_engine_eco,timed_endpoints,14772
-tile_engine_eco,wire_length_um,199913
+tile_engine_eco,wire_length_um,200009
 tile_engine_eco_1100,bench_cycles,5092
 tile_engine_eco_1100,bench_idle_end_ns,5377.19
 tile_engine_eco_1100,bench_idle_start_ns,1741.19
 tile_engine_eco_1100,bench_msymbols_per_s,550.06
-tile_engine_eco_1100,cell_area_um2,2245.96
+tile_engine_eco_1100,cell_area_um2,2278.3
 tile_engine_eco_1100,core_area_um2,10631.3
 tile_engine_eco_1100,die_area_um2,11082.6
 tile_engine_eco_1100,excepted_endpoints,0
 tile_engine_eco_1100,exceptions,2
-tile_engine_eco_1100,hold_slack_ns,0.002927
+tile_engine_eco_1100,hold_slack_ns,0.001827
 tile_engine_eco_1100,period_ns,0.909
-tile_engine_eco_1100,power_mw,41.4565
-tile_engine_eco_1100,setup_slack_ns,0.037071
-tile_engine_eco_1100,synth_cells,13614
+tile_engine_eco_1100,power_mw,41.3494
+tile_engine_eco_1100,setup_slack_ns,0.031799
+tile_engine_eco_1100,synth_cells,13982
 tile_engine_eco_1100,timed_endpoints,14772
-tile_engine_eco_1100,wire_length_um,199913
+tile_engine_eco_1100,wire_length_um,200009
