@@ -266,6 +266,28 @@ Throughput                         497.51 / 550.06       1990.05 / 2200.22
 The 1.1 GHz idle figure is that of the frozen layout, which differs from
 the ECO layout only in the ECO's cells.
 
+Release 2.1 redoes the ECO as a metal-only change on new frozen layouts
+with spare modules (recorded run leiria_ec_21, commit 63f9198, whose
+release run is still to come):
+
+=================================  ====================  ====================
+Figure                             Engine, 995 MHz /     Block, 995 MHz /
+                                   1.1 GHz               1.1 GHz
+=================================  ====================  ====================
+Spare cells used, cells added      5, none               15, none
+Masks changed                      10 (M2 to M6)         12 (M2 to M7)
+Setup slack, SS, func              +121.2 / +31.8 ps     +72.4 / +23.4 ps
+Hold slack, FF                     +1.8 ps               +3.0 ps
+Static drop                        0.28% / 0.31%         1.97% / 2.18%
+Idle power against workload        not measured          10.38% / 10.33%
+Throughput                         497.51 / 550.06       1990.05 / 2200.22
+                                   Msym/s                Msym/s
+=================================  ====================  ====================
+
+Flat timing of the ECO layouts misses hold at FF by 0.6 ps on one path
+inside each engine (``ld_data_q[80]`` into an SRAM's write data), which
+``signoff/pending`` lists with its planned fix.
+
 
 Spare cells
 -----------
@@ -282,14 +304,15 @@ name and place.
 =====================================  ==================  ==================
 Figure (frozen layouts)                Engine              Top
 =====================================  ==================  ==================
-Modules, spare cells                   21, 357             58, 986
-Share of placed cells, fill left out   2.32%               3.63%
-Worst register distance to a complete  19.41 um            19.66 um
+Modules, spare cells                   24, 408             57, 969
+Share of placed cells, fill left out   2.65%               3.57%
+Worst register distance to a complete  18.95 um            18.87 um
 module (x plus y, farthest cell)
 =====================================  ==================  ==================
 
 In the engine, modules stand at the ``sym_`` port row (module 00, beside
-``sym_data[21]``), at the load and save row and at each SRAM's pins. In the
+``sym_data[21]``), at the load and save row, at each SRAM's pins and
+wherever else a register would otherwise have none within 20 um. In the
 top they stand at each engine's symbol pins, at the store and staging
 SRAMs' pins, and wherever else a register would otherwise have none within
 20 um, the channels between the store SRAMs included. ``make
@@ -306,25 +329,26 @@ with the nearest free ``BUFx2``, and long nets with a ``BUFx4``. The
 scripts of ``flow/eco`` do all of this for disable_cdf_update, and stop if
 a cell would be added, moved or resized.
 
-disable_cdf_update takes 7 spares in each engine (the flag flop, its AO22
-and NOR2, the ``BUFx4`` of ``sym_data[21]`` from module 00, the enable's
-``AND2x2`` and two ``BUFx2`` for hold) and 15 at the top (the two flops,
-their load terms from ``AND2x2``, ``AO22x1``, ``NOR2x1`` and the
-inverters, the read-back from two ``OA22x2`` and a ``NOR2x1``, and a
-``BUFx4`` for each side of the strip). After it, each engine has 16
-complete modules of 21 and the top 54 of 58:
+disable_cdf_update takes 5 spares in each engine (the flag flop, its AO22
+and NOR2, the ``BUFx4`` of ``sym_data[21]`` from module 00 and the enable's
+``AND2x2``) and 15 at the top (the two flops, their load terms from
+``AND2x2``, ``AO22x1`` and the inverters, the read-back from two
+``OA22x2`` and a ``NOR2x1`` with the write inverter, and a ``BUFx4`` for
+each side of the strip). Neither needed a spare for hold. After it, each
+engine has 20 complete modules of 24 and the top 52 of 57 (run
+leiria_ec_21):
 
 =========================  =================  =================
 Left after the ECO         Engine             Top
 =========================  =================  =================
-SDFHx1                     20                 56
-BUFx2                      40                 116
-BUFx4                      20                 56
-AND2x2                     20                 55
-AO22x1, NOR2x1             20, 20             56, 56
-OA22x2                     21                 56
-INVx1, INVx3               21, 21             57, 57
-Every other kind           21                 58
+SDFHx1                     23                 55
+BUFx2                      48                 114
+BUFx4                      23                 55
+AND2x2                     23                 54
+AO22x1, NOR2x1             23, 23             55, 55
+OA22x2                     24                 55
+INVx1, INVx3               24, 24             56, 56
+Every other kind           24                 57
 =========================  =================  =================
 
 The ECO changes 10 masks in the engine (M2 to M6 and V1 to V5) and 12 at

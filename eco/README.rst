@@ -201,10 +201,10 @@ changes no blockage. Its Liberty changes by the new arcs of
 Top
 ~~~
 
-The top takes 15 spares from four modules. The register block's module
-(``spare_12``) gives FRAME_CONFIG[29] and its load terms, the distributor's
-(``spare_23``) the frame's copy, ``spare_40`` the read-back and
-``spare_55`` the second buffer across the strip:
+The top takes 15 spares from the modules nearest the registers that they
+feed (in run leiria_ec_21, ``spare_12`` for FRAME_CONFIG[29] and its load
+terms, ``spare_47`` for the frame's copy, ``spare_37`` for the read-back,
+and ``spare_23`` and ``spare_35`` for the rest):
 
 ============================== ==============================================
 cells                          function
