@@ -429,11 +429,14 @@ be asserted alone, or both together, at any time.
    * - clears
      - every ``clk``-domain register: the engines, FIFOs, frame state,
        assembler, the register file (FRAME_CONFIG, IRQ_STATUS, IRQ_ENABLE,
-       WINDOW_ADDR) and the ``clk`` side of the handshake
+       WINDOW_ADDR) and the ``clk`` side of the handshake, but for its
+       answer
      - the AHB slave, the ``hclk`` side of the handshake and the ``irq``
        register
    * - keeps
-     - the CDF store's contents
+     - the CDF store's contents, and the read data and error flag of the
+       last answer, which the slave may still take on an acknowledge that
+       it saw before the reset
      - every ``clk``-domain register, and a running frame goes on
    * - ports in reset
      - ``sym_ready`` 0 and ``m_axis_tvalid`` 0 (a beat waiting for

@@ -374,8 +374,13 @@ registers live in the ``clk`` domain, so every other access crosses by a
 four-phase request and acknowledge handshake. The slave holds address,
 write flag and write data stable while its request is high, and the
 ``clk`` side holds the read data and the error flag stable while its
-acknowledge is high, so only the request and the acknowledge pass through
-``sync_2ff`` synchronizers. A status bit that is 1 while the ``clk`` domain
+acknowledge is high and through a ``rst_n`` reset, which clears the
+acknowledge but not the answer, because the slave may still take the
+answer on an acknowledge that it saw before the reset. So only the request
+and the acknowledge pass through synchronizers, each a
+``sync_2ff_no_reset`` of two flops without reset. ``sync_2ff``, the
+library's two-flop synchronizer with a synchronous active-low reset, is not
+used in the block. A status bit that is 1 while the ``clk`` domain
 is out of reset crosses the same way, and the slave answers ERROR while it
 is 0. The interrupt level is formed from ``clk`` registers, crosses through
 a synchronizer and drives ``irq`` from an ``hclk`` register. A WINDOW_DATA

@@ -88,14 +88,15 @@ module register_file (
         end
     end
 
-    // Serve one access per request, a new one only after the request was seen low
+    // Serve one access per request, a new one only after the request was seen low.
+    // response_data and response_error keep the last answer through rst_n: the
+    // slave takes them on its synchronized copy of acknowledge, which lags the
+    // reset by up to two hclk edges.
     always @(posedge clk) begin
         if (!rst_n) begin
             state <= IDLE;
             armed <= 1'b0;
             acknowledge <= 1'b0;
-            response_data <= 32'd0;
-            response_error <= 1'b0;
             frame_start <= 1'b0;
             tile_count <= 10'd0;
             update_tile <= 10'd0;
