@@ -312,13 +312,17 @@ final-timing: $(foreach mode,$(ENGINE_MODES),$(ENGINE_BUILD)/timing_final_$(mode
 # Abstract views for the top
 # Each corner is written in a session of its own, from constraints without the
 # driving cells, which would name the slow library in every view. The derates
-# are left out too, because the top's constraints derate the engine's arcs as
-# those of any cell. scan_en stays free, so that the views keep the scan arcs.
+# stay: the model's setup and hold arcs at the inputs are then timed from
+# derated paths inside the engine (data late and clock early for setup, the
+# reverse for hold), which the top's derates cannot reach, since the timer
+# derates no check arc of a model. Its delay arcs are written underated, and
+# the top's constraints derate them as those of any cell. scan_en stays free,
+# so that the views keep the scan arcs.
 ENGINE_VIEW_CORNERS := slow typical fast
 
 $(ENGINE_BUILD)/views/$(ENGINE)_abstract.sdc: $(ENGINE_FLOW_SDC)
 	mkdir -p $(dir $@)
-	grep -v -e '^set_driving_cell' -e '^set_timing_derate' $< > $@
+	grep -v -e '^set_driving_cell' $< > $@
 
 $(ENGINE_BUILD)/views/$(ENGINE).lef: $(ENGINE_BUILD)/final.done flow/common/write_views.tcl
 	mkdir -p $(dir $@)

@@ -104,7 +104,10 @@ LEF           outline, pins and obstructions (M1 to M7 obstructed, M8 and M9
               supply straps as pins)
 Liberty       timing models at SS (0.63 V, 100 C), TT and FF, one file per
               corner, each written with that corner's cells and partition
-              views alone
+              views alone. The setup and hold arcs at the inputs hold the
+              block's OCV (5% on cells and nets, 10% on the SRAMs' delay
+              arcs). The delay arcs to the outputs are underated: derate
+              them as your chip's other cells
 netlist       Verilog after routing, with the scan chains
 SPEF          extracted parasitics, one file per corner. The kit has one set of
               extraction rules, so the three files hold the same wires.

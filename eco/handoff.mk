@@ -69,10 +69,10 @@ $(HANDOFF_TOP)/$(TOP).lef: $(TOP_ECO_BUILD)/layout.done flow/common/write_views.
 	$(call flow_stage,$(TOP_CONFIG),$(TOP_ECO_WORK),run RUN_SCRIPT=$(abspath flow/common/write_views.tcl) \
 		RUN_LOG_NAME_STEM=write_lef VIEW_DATABASE=6_final.odb VIEW_CORNER=none VIEW_LEF=$(abspath $@))
 
-# Constraints of the block's timing views, without driving cells and derates, as the engine's
+# Constraints of the block's timing views, without driving cells and with the derates, as the engine's
 $(HANDOFF_TOP)/$(TOP)_abstract.sdc: $(TOP_SDC)
 	mkdir -p $(dir $@)
-	grep -v -e '^set_driving_cell' -e '^set_timing_derate' $< > $@
+	grep -v -e '^set_driving_cell' $< > $@
 
 # Each corner is written in a session of its own, with the ECO engine's view of that corner.
 $(HANDOFF_TOP)/$(TOP)_%.lib: export LEIRIA_ENGINE_VIEWS = $(abspath $(ENGINE_ECO_VIEWS))

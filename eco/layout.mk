@@ -95,7 +95,7 @@ ENGINE_ECO_VIEW_FILES := $(ENGINE_ECO_VIEWS)/$(ENGINE).lef \
 
 $(ENGINE_ECO_VIEWS)/$(ENGINE)_abstract.sdc: $(ENGINE_FLOW_SDC)
 	mkdir -p $(dir $@)
-	grep -v -e '^set_driving_cell' -e '^set_timing_derate' $< > $@
+	grep -v -e '^set_driving_cell' $< > $@
 
 $(ENGINE_ECO_VIEWS)/$(ENGINE).lef: $(ENGINE_ECO_BUILD)/layout.done flow/common/write_views.tcl
 	mkdir -p $(dir $@)
