@@ -106,7 +106,7 @@ Liberty       timing models at SS (0.63 V, 100 C), TT and FF, one file per
               corner, each written with that corner's cells and partition
               views alone. The setup and hold arcs at the inputs hold the
               block's OCV (5% on cells and nets, 10% on the SRAMs' delay
-              arcs). The delay arcs to the outputs are underated: derate
+              arcs). The delay arcs to the outputs are not derated: derate
               them as your chip's other cells
 netlist       Verilog after routing, with the scan chains
 SPEF          extracted parasitics, one file per corner. The kit has one set of

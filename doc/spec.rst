@@ -119,8 +119,8 @@ constraints with the derates in them, one corner a session. The setup and
 hold arcs at a view's inputs are thus timed over the derated paths inside
 it (data late and clock early for setup, the reverse for hold), which the
 derates of the level above cannot reach, since the timer derates no check
-arc of a model. The views' delay arcs are written underated, and the level
-above derates them as those of any cell.
+arc of a model. The views' delay arcs are written without derates, and the
+level above derates them as those of any cell.
 
 
 Tile engine
