@@ -225,8 +225,8 @@ the next frame. Write it with the frame header's flag. The engines then
 code the frame without adapting the CDFs, and the update tile's save
 writes the rows as they were loaded, with the counters cleared. Without
 the ECO the bit reads 0 and ignores writes, so firmware can write it in
-either case. Bit 21 of the symbol word carries the flag from the top to
-the engines, so the tokenizer must drive it 0.
+either case. The block replaces bit 21 of every word with the frame's
+flag, so the tokenizer's value has no effect.
 
 The ECO layouts are the ones that ``make views`` hands off. Release 1.0
 signed them off with the first figures below (runs tile_engine_eco_01 and

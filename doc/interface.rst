@@ -78,7 +78,7 @@ tile and on no other. The block numbers each tile from its position in its
 stream, and a stream with no tile in the frame stays unused.
 
 ``sym_ready[s]`` is high while the block has room for a word of stream s.
-Up to four words of a stream wait in the block ahead of its engine, so
+Four words of each stream can wait in the block ahead of its engine, so
 words can be taken before their frame has started or while their tile's
 context loads. They enter engine s only once the tile's context has been
 loaded, and a tile's words never enter before the previous tile of that
@@ -139,9 +139,9 @@ A raw word codes ``sym_data[15]`` as a symbol of a two-symbol alphabet with
 c[0] = 16384, and it can carry ``last``.
 
 Every lane that a normal or derive word uses must hold a valid CDF for its
-N, that is 1 <= c[0] <= c[1] <= ... <= c[N-2] <= 32767. AV1's default CDFs
-meet this, and the adaptation keeps it. For other content the coded bytes
-are not specified.
+N, that is 1 <= c[0] <= c[1] <= ... <= c[N-2] <= 32767, and a counter of 0
+to 32 in its counter slot. AV1's default CDFs meet this, and the adaptation
+keeps it. For other content the coded bytes are not specified.
 
 Derive words
 ~~~~~~~~~~~~
@@ -223,8 +223,8 @@ signal          data beat j of a tile          patch record
 =============== ============================== ================================
 
 B is the tile's byte count, and the tile has ceil(B / 16) data beats. B is
-at least 1, so ``tkeep`` is never 0. Bytes that ``tkeep`` does not mark
-have no meaning. tile_size_minus_1 is B - 1, which is the value of AV1's
+at least 1, so ``tkeep`` is never 0. Bytes of a data beat that ``tkeep``
+does not mark have no meaning. tile_size_minus_1 is B - 1, which is the value of AV1's
 tile_size_minus_1 field. The tile's bytes are exactly the tile data that an
 AV1 decoder reads for the tile, up to and including the range coder's final
 flush.
@@ -233,7 +233,10 @@ Within one ``m_axis_tid`` the order is fixed: the data beats of a tile in
 order, then its patch record, then the next tile of that engine. Between
 engines the order is free. The block interleaves beats of different engines
 beat by beat, round-robin among the engines that have a beat ready, so a
-receiver must separate the beats by ``m_axis_tid``.
+receiver must separate the beats by ``m_axis_tid``. Each beat is chosen as
+it enters the output register, or the one entry behind it while a beat
+waits for ``m_axis_tready``, among the engines that have a beat ready at
+that moment.
 
 
 Registers
@@ -313,7 +316,8 @@ STATUS shows the ``clk`` domain at the moment the read is carried out.
 FRAME_BUSY is 1 from an accepted FRAME_START until the frame is done.
 SAVE_BUSY is 1 while the update tile's context is being saved, and
 LOAD_BUSY while a context load runs. ENGINE_IDLE[e] is 1 while engine e is
-drained.
+drained. Every ENGINE_IDLE bit is 1 within 6 ``clk`` cycles after ``rst_n``
+rises.
 
 IRQ_STATUS.FRAME_DONE is set when a frame is done and is cleared by a write
 of 1. ``irq`` is high while any bit is set in both IRQ_STATUS and IRQ_ENABLE.
@@ -360,7 +364,8 @@ for the next frame.
 
 The frame is done when the last data beat and the patch record of every
 tile have been transferred on ``m_axis_`` and the save, if any, has written
-row 511. FRAME_BUSY then falls, and IRQ_STATUS.FRAME_DONE is set one
+row 511. FRAME_BUSY then falls within 2 ``clk`` cycles, and
+IRQ_STATUS.FRAME_DONE is set one
 ``clk`` cycle later. A frame whose INIT_BANK names the context that the
 previous frame saved starts from the saved context.
 
@@ -416,7 +421,7 @@ asserted at any time and must be released synchronously to ``hclk``, as
 AHB-Lite specifies. The slave samples it at every rising ``hclk`` edge, so
 the slave's outputs take their reset values at the first edge with
 ``hresetn`` low. The clock of a domain must run while its reset is
-asserted. Either reset can
+asserted. Both clocks must run whenever the block is in use. Either reset can
 be asserted alone, or both together, at any time.
 
 .. list-table::
@@ -471,10 +476,14 @@ after the second gets OKAY, and one between may get either. An access in the
 first ``hclk`` cycle after ``rst_n`` rises therefore always gets ERROR. An access that is in progress when ``rst_n`` falls ends with
 OKAY if the ``clk`` domain had already carried it out and was able to
 answer, and otherwise with ERROR. After such an ERROR a WINDOW_DATA write may
-or may not have reached the store. Every other register is cleared by the
-reset in any case. A frame that runs when ``rst_n`` falls is abandoned, no
-FRAME_DONE is set, and the DMA sees its last tiles cut short. Assert
-``rst_n`` only with the DMA stopped, or reset it as well.
+or may not have reached the store. After ``rst_n`` each row of the store
+holds either its earlier contents or those that the cut write or save was
+writing. Every other register is cleared by the reset in any case. A frame
+that runs when ``rst_n`` falls is abandoned, no FRAME_DONE is set, and the
+DMA sees its last tiles cut short. The ``clk`` domain takes the reset at the
+first rising ``clk`` edge after ``rst_n`` falls. A word or beat transferred
+at that edge belongs to the abandoned frame, so stop or reset the tokenizer
+as well as the DMA.
 
 ``hresetn`` must be released synchronously to ``hclk``, as AHB-Lite
 requires, and meet the input budget of the other bus inputs. The slave
@@ -615,10 +624,12 @@ Status
 
 ``st_idle`` is 1 when the engine is drained: no word in its input register
 or FIFO, no symbol in the pipeline, the range coder and byte packer empty,
-no beat in its output register, and no load or save running. It is
-registered. When a symbol word, a load row or ``sv_req`` is at the port in
-cycle t, ``st_idle`` is 0 from cycle t+2 at the latest, and it rises in the
-cycle after the engine has drained.
+no beat in its output register, no load or save running, and no tile begun
+and not yet ended. It is registered. When a symbol word, a load row or
+``sv_req`` is at the port in cycle t, ``st_idle`` is 0 from cycle t+2 at
+the latest. ``st_idle`` rises 2 cycles after the cycle in which the tile's
+final beat or save row 511 is at the port, and at most 4 cycles after the
+last load row when nothing follows.
 
 Engine reset
 ~~~~~~~~~~~~

@@ -258,7 +258,9 @@ each new byte b with carry c:
   becomes the held byte and the count is cleared.
 
 The first byte of a tile never carries. The two bytes of one symbol are
-applied in order, because the second byte's carry goes into the first. At
+applied in order, and only the first of them can carry: like libaom's
+``od_ec_enc_normalize``, the coder masks its low register after the first
+byte. At
 the end of the tile the held byte and its run are released. The packer
 drives up to four bytes a cycle on ``bs_``, with ``bs_last`` on the final
 beat. While a long run is released, the coder's room falls and issue
