@@ -240,10 +240,15 @@ if {!$from_stage} {
 note "FRAME_CONFIG loads through [$bank_gate getName] ([[$bank_gate getMaster] getName]), value on $config_held_pins, write data on $config_written_pins"
 
 # Find the read-back of FRAME_CONFIG
-# Each response bit loads through an OR-AND gate (OA222, OA332 or the like, inverted) of
-# register terms, each term a read value ORed with its select (low active). Bit 28 has the
-# terms of INIT_BANK, the window data and the held bit, and bit 29 those of the window data and
-# the held bit alone. A term's pins share a letter and may repeat one net.
+# Two forms of netlist occur. Where the answer registers are reset with the domain, each
+# response bit holds its value through its load gate: an OR-AND gate (OA222, OA332 or the
+# like, inverted) of register terms, each term a read value ORed with its select (low active).
+# Bit 28 has the terms of INIT_BANK, the window data and the held bit, and bit 29 those of the
+# window data and the held bit alone. A term's pins share a letter and may repeat one net.
+# Where the answer registers keep their value through rst_n, they hold it behind a clock gate,
+# and each bit loads through an AND-OR gate of read terms: bit 28 through an AO32 whose term
+# of three ANDs the select of FRAME_CONFIG (two inputs) with INIT_BANK and the read flag
+# (an AND2), and bit 29 through a NOR2 of the window data and its select.
 proc or_terms {gate} {
     set terms [dict create]
     foreach iterm [$gate getITerms] {
@@ -280,24 +285,83 @@ set response_28 [register {^u_registers\.response_data\[28\]\$}]
 set response_29 [register {^u_registers\.response_data\[29\]\$}]
 set window_28 [register {^u_store\.window_rdata\[28\]\$}]
 set window_29 [register {^u_store\.window_rdata\[29\]\$}]
-set inverter [driver [pin_net $response_28 D]]
-expect $inverter INV* "The load of response_data[28]"
-set read_gate_28 [driver [pin_net $inverter A]]
-expect $read_gate_28 OA* "The read-back of response_data[28]"
-if {[llength [or_terms $read_gate_28]] != 3} {
-    utl::error FLW 967 "The read-back of response_data[28] has [llength [or_terms $read_gate_28]] terms, not 3"
-}
-set config_read_n [read_select $read_gate_28 $config_bank "The INIT_BANK read-back"]
-set window_select [read_select $read_gate_28 $window_28 "The window read-back of bit 28"]
-set held_select [read_select $read_gate_28 $response_28 "The held bit 28"]
 set old_read_29 [pin_net $response_29 D]
-set read_gate_29 [driver $old_read_29]
-expect $read_gate_29 OAI22* "The read-back of response_data[29]"
-if {[source_of [read_select $read_gate_29 $response_29 "The held bit 29"]] ne [source_of $held_select]
-    || [source_of [read_select $read_gate_29 $window_29 "The window read-back of bit 29"]] ne [source_of $window_select]} {
-    utl::error FLW 967 "Bits 28 and 29 of response_data have unlike selects"
+set load_28 [driver [pin_net $response_28 D]]
+if {[string match INV* [[$load_28 getMaster] getName]]} {
+    set read_form held
+    set read_gate_28 [driver [pin_net $load_28 A]]
+    expect $read_gate_28 OA* "The read-back of response_data[28]"
+    if {[llength [or_terms $read_gate_28]] != 3} {
+        utl::error FLW 967 "The read-back of response_data[28] has [llength [or_terms $read_gate_28]] terms, not 3"
+    }
+    set config_read_n [read_select $read_gate_28 $config_bank "The INIT_BANK read-back"]
+    set window_select [read_select $read_gate_28 $window_28 "The window read-back of bit 28"]
+    set held_select [read_select $read_gate_28 $response_28 "The held bit 28"]
+    set read_gate_29 [driver $old_read_29]
+    expect $read_gate_29 OAI22* "The read-back of response_data[29]"
+    if {[source_of [read_select $read_gate_29 $response_29 "The held bit 29"]] ne [source_of $held_select]
+        || [source_of [read_select $read_gate_29 $window_29 "The window read-back of bit 29"]] ne [source_of $window_select]} {
+        utl::error FLW 967 "Bits 28 and 29 of response_data have unlike selects"
+    }
+    note "FRAME_CONFIG read select (low) [$config_read_n getName], bit 28 read-back [$read_gate_28 getName] ([[$read_gate_28 getMaster] getName]), bit 29 read-back [$read_gate_29 getName]"
+} else {
+    set read_form gated
+    foreach register [list $response_28 $response_29] {
+        if {[lindex [source_of [pin_net $register CLK]] 1] ne "GCLK"} {
+            utl::error FLW 981 "[plain [$register getName]] loads without a hold term and is not behind a clock gate"
+        }
+    }
+    set read_gate_28 $load_28
+    expect $read_gate_28 AO32* "The read-back of response_data[28]"
+    # The term of three inputs, one of which is the AND2 of INIT_BANK and the read flag
+    set config_term {}
+    foreach letter {A B} {
+        set nets {}
+        foreach iterm [$read_gate_28 getITerms] {
+            if {[$iterm isInputSignal] && [string index [[$iterm getMTerm] getName] 0] eq $letter} {
+                lappend nets [$iterm getNet]
+            }
+        }
+        if {[llength $nets] == 3} {
+            set config_term $nets
+        }
+    }
+    if {[llength $config_term] != 3} {
+        utl::error FLW 982 "The read-back of response_data[28] has no term of three inputs"
+    }
+    set config_selects {}
+    set bank_and ""
+    foreach net $config_term {
+        set inst [logic_driver $net]
+        if {$bank_and eq "" && [string match AND2* [[$inst getMaster] getName]]
+            && [dict size [load_pins $inst [list $config_bank]]] == 1} {
+            set bank_and $inst
+        } else {
+            lappend config_selects $net
+        }
+    }
+    if {$bank_and eq "" || [llength $config_selects] != 2} {
+        utl::error FLW 983 "The INIT_BANK term of [$read_gate_28 getName] has no AND2 of INIT_BANK and two selects"
+    }
+    set read_flag ""
+    foreach iterm [$bank_and getITerms] {
+        if {[$iterm isInputSignal] && [lrange [source_of [$iterm getNet]] 0 1] ne [list [plain [$config_bank getName]] QN]} {
+            set read_flag [$iterm getNet]
+        }
+    }
+    if {$read_flag eq "" || ![reaches_register $read_flag [register {^u_registers\.write\$}] 1]} {
+        utl::error FLW 984 "[$bank_and getName] does not AND INIT_BANK with the read flag"
+    }
+    set window_read_29 [driver $old_read_29]
+    expect $window_read_29 NOR2* "The read-back of response_data[29]"
+    set window_inputs [lmap iterm [$window_read_29 getITerms] {
+        expr {[$iterm isInputSignal] ? [lrange [source_of [$iterm getNet]] 0 2] : [continue]}
+    }]
+    if {[lsearch -exact $window_inputs [list [plain [$window_29 getName]] QN 0]] < 0} {
+        utl::error FLW 985 "response_data[29] does not load the window data of bit 29"
+    }
+    note "FRAME_CONFIG read selects [join [lmap net $config_selects {$net getName}] {, }] and read flag [$read_flag getName], bit 28 read-back [$read_gate_28 getName] ([[$read_gate_28 getMaster] getName]), bit 29 read-back [$window_read_29 getName]"
 }
-note "FRAME_CONFIG read select (low) [$config_read_n getName], bit 28 read-back [$read_gate_28 getName] ([[$read_gate_28 getMaster] getName]), bit 29 read-back [$read_gate_29 getName]"
 
 # Find the frame's copy of INIT_BANK in the distributor
 # It loads INIT_BANK at frame_start through an AND-OR gate with the core reset, and holds
@@ -370,9 +434,15 @@ if {$merged_hold_pin ne ""} {
 }
 set config_inverter [spare_beside INVx1* $config_bank]
 set write_inverter [spare_beside NOR2x* $config_bank]
-set held_gate [spare_beside OA22x* $response_29]
-set read_gate [spare_beside OA22x* $response_29]
-set read_inverter [spare_beside NOR2x* $response_29]
+if {$read_form eq "held"} {
+    set held_gate [spare_beside OA22x* $response_29]
+    set read_gate [spare_beside OA22x* $response_29]
+    set read_inverter [spare_beside NOR2x* $response_29]
+} else {
+    set select_gate [spare_beside NAND2x* $response_29]
+    set read_gate [spare_beside NOR2x* $response_29]
+    set answer_gate [spare_beside AO22x* $response_29]
+}
 set frame_flop [spare_beside SDFH* $frame_bank]
 set frame_inverter [spare_beside INVx3* $frame_bank]
 
@@ -448,16 +518,16 @@ global_route -start_incremental
 # Wire the new logic
 # FRAME_CONFIG[29] loads through spares with the terms of INIT_BANK's gate, with the flop's
 # value and the write data of bit 29 in place of bit 28's, and the NOR2 with its tied input
-# inverts the write data. The read-back ORs the select with the two old terms as an OAI222
-# would, from two OA22 and a NOR2 inverter. The distributor's copy loads through spares with
+# inverts the write data. Where the answer holds through its load gate, the read-back ORs the
+# select with the two old terms as an OAI222 would, from two OA22 and a NOR2 inverter; behind
+# a clock gate it ORs the selected value into the window term (below). The distributor's copy
+# loads through spares with
 # the terms of its gate for INIT_BANK, and drives bit 21 of all four channels through a
 # buffer for each side.
 set config_next [new_net disable_cdf_update_next]
 set config_n [new_net disable_cdf_update_n]
 set config_value [new_net disable_cdf_update]
 set write_29 [new_net disable_cdf_update_wdata]
-set read_held_n [new_net disable_cdf_update_held_n]
-set read_next_n [new_net disable_cdf_update_read_n]
 set read_next [new_net disable_cdf_update_read]
 set frame_next [new_net frame_disable_cdf_update_next]
 set frame_n [new_net frame_disable_cdf_update_n]
@@ -490,10 +560,22 @@ foreach pin $config_written_pins {
     dict set replaced $pin $write_29
 }
 set config_gate [and_or_of_spares $bank_gate $replaced $config_next $config_bank]
-connect_pins $held_gate [list A1 [pin_net $read_gate_29 A1] A2 [pin_net $read_gate_29 A2] \
-    B1 [pin_net $read_gate_29 B1] B2 [pin_net $read_gate_29 B2] Y $read_held_n]
-connect_pins $read_gate [list A1 $config_read_n A2 $config_n B1 $read_held_n Y $read_next_n]
-connect_pins $read_inverter [list A $read_next_n Y $read_next]
+if {$read_form eq "held"} {
+    set read_held_n [new_net disable_cdf_update_held_n]
+    set read_next_n [new_net disable_cdf_update_read_n]
+    connect_pins $held_gate [list A1 [pin_net $read_gate_29 A1] A2 [pin_net $read_gate_29 A2] \
+        B1 [pin_net $read_gate_29 B1] B2 [pin_net $read_gate_29 B2] Y $read_held_n]
+    connect_pins $read_gate [list A1 $config_read_n A2 $config_n B1 $read_held_n Y $read_next_n]
+    connect_pins $read_inverter [list A $read_next_n Y $read_next]
+} else {
+    # The select's NAND2, a NOR2 with the flop's QN for the selected value, and an AO22 that
+    # ANDs it with the read flag and ORs the window term (both of its B pins on that net)
+    set read_select_n [new_net disable_cdf_update_select_n]
+    set read_selected [new_net disable_cdf_update_selected]
+    connect_pins $select_gate [list A [lindex $config_selects 0] B [lindex $config_selects 1] Y $read_select_n]
+    connect_pins $read_gate [list A $read_select_n B $config_n Y $read_selected]
+    connect_pins $answer_gate [list A1 $read_selected A2 $read_flag B1 $old_read_29 B2 $old_read_29 Y $read_next]
+}
 connect_pins $response_29 [list D $read_next]
 connect_pins $frame_flop [list D $frame_next QN $frame_n CLK [pin_net $frame_bank CLK]]
 set replaced [dict create]

@@ -17,9 +17,9 @@ keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline", "placeme
 # Layers that the ECO nets need not use, held with their wires, vias and fill
 layers = ["V7", "M8", "V8", "M9"]
 except = [
-  "spare_12_sdfhx1_0",
-  "spare_47_sdfhx1_0",
+  "spare_14_sdfhx1_0",
+  "spare_60_sdfhx1_0",
   "u_registers.response_data",
   "u_distributor.g_engine*.u_channel.engine_data",
 ]
-reason = "the ECO makes spare flops spare_12_sdfhx1_0 and spare_47_sdfhx1_0 the FRAME_CONFIG[29] flop and its copy at FRAME_START, reads the bit back in the register response, and puts the copy into bit 21 of each symbol channel's engine word"
+reason = "the ECO makes spare flops spare_14_sdfhx1_0 and spare_60_sdfhx1_0 the FRAME_CONFIG[29] flop and its copy at FRAME_START, reads the bit back in the register response, and puts the copy into bit 21 of each symbol channel's engine word"
