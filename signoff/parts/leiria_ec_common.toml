@@ -103,7 +103,7 @@ reason = "address, write flag and data held stable while the request level is hi
 [[crossing]]
 scheme = "qualified"
 from = ["u_registers.response_*"]
-reason = "read data and error flag held stable while the acknowledge level is high"
+reason = "read data and error flag held stable while the acknowledge level is high, and through rst_n, which clears the acknowledge but not the answer, since the slave may still take it on an acknowledge that it saw before the reset"
 
 # Reserved symbol bits and the transfer kind
 [[allow]]
