@@ -416,10 +416,11 @@ release.
 The engines take a registered copy of the ``clk`` domain's reset, and each
 engine registers it once more before use.
 
-Each reset can act alone. ``rst_n`` clears the whole ``clk`` domain and
-keeps the SRAM contents. ``hresetn`` clears the slave and its side of the
-handshake, and the ``clk`` side completes any request that has reached it,
-so neither domain is left waiting for the other. The minimum lengths are 16
+Each reset can act alone. ``rst_n`` clears the whole ``clk`` domain but
+the answer of the last access (see above), and keeps the SRAM contents.
+``hresetn`` clears the slave and its side of the handshake, and the
+``clk`` side completes any request that has reached it, so neither domain
+is left waiting for the other. The minimum lengths are 16
 ``clk`` cycles for ``rst_n`` and 4 ``hclk`` cycles for ``hresetn``, and
 *Leiria-EC ports and registers* derives them and gives what every port shows during and
 after each reset.
