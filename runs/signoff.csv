@@ -3,70 +3,70 @@ leiria_ec,bench_cycles,128061
 leiria_ec,bench_idle_end_ns,134912
 leiria_ec,bench_idle_start_ns,130892
 leiria_ec,bench_msymbols_per_s,1990.05
-leiria_ec,cell_area_um2,3919.38
+leiria_ec,cell_area_um2,4001.03
 leiria_ec,core_area_um2,28315.2
 leiria_ec,die_area_um2,74614.3
-leiria_ec,excepted_endpoints,2394
+leiria_ec,excepted_endpoints,2334
 leiria_ec,exceptions,18
-leiria_ec,hold_slack_ns,0.002972
+leiria_ec,hold_slack_ns,0.002718
 leiria_ec,max_delays_ns,5.005
 leiria_ec,period_ns,1.005
-leiria_ec,power_mw,198.024
-leiria_ec,setup_slack_ns,0.071266
-leiria_ec,synth_cells,15596
-leiria_ec,timed_endpoints,29377
-leiria_ec,wire_length_um,561959
+leiria_ec,power_mw,197.99
+leiria_ec,setup_slack_ns,0.070496
+leiria_ec,synth_cells,15629
+leiria_ec,timed_endpoints,29381
+leiria_ec,wire_length_um,560075
 leiria_ec_1100,bench_cycles,140568
 leiria_ec_1100,bench_idle_end_ns,133499
 leiria_ec_1100,bench_idle_start_ns,129863
 leiria_ec_1100,bench_msymbols_per_s,2200.22
-leiria_ec_1100,cell_area_um2,3919.38
+leiria_ec_1100,cell_area_um2,4001.03
 leiria_ec_1100,core_area_um2,28315.2
 leiria_ec_1100,die_area_um2,74614.3
-leiria_ec_1100,excepted_endpoints,2394
+leiria_ec_1100,excepted_endpoints,2334
 leiria_ec_1100,exceptions,18
-leiria_ec_1100,hold_slack_ns,0.002972
+leiria_ec_1100,hold_slack_ns,0.002718
 leiria_ec_1100,max_delays_ns,5.914
 leiria_ec_1100,period_ns,0.909
-leiria_ec_1100,power_mw,218.624
-leiria_ec_1100,setup_slack_ns,0.022266
-leiria_ec_1100,synth_cells,15596
-leiria_ec_1100,timed_endpoints,29377
-leiria_ec_1100,wire_length_um,561959
+leiria_ec_1100,power_mw,218.584
+leiria_ec_1100,setup_slack_ns,0.021496
+leiria_ec_1100,synth_cells,15629
+leiria_ec_1100,timed_endpoints,29381
+leiria_ec_1100,wire_length_um,560075
 leiria_ec_eco,bench_cycles,128061
 leiria_ec_eco,bench_idle_end_ns,134912
 leiria_ec_eco,bench_idle_start_ns,130892
 leiria_ec_eco,bench_msymbols_per_s,1990.05
-leiria_ec_eco,cell_area_um2,3919.38
+leiria_ec_eco,cell_area_um2,4001.03
 leiria_ec_eco,core_area_um2,28315.2
 leiria_ec_eco,die_area_um2,74614.3
-leiria_ec_eco,excepted_endpoints,2400
+leiria_ec_eco,excepted_endpoints,2338
 leiria_ec_eco,exceptions,18
-leiria_ec_eco,hold_slack_ns,0.002972
+leiria_ec_eco,hold_slack_ns,0.002718
 leiria_ec_eco,max_delays_ns,5.005
 leiria_ec_eco,period_ns,1.005
-leiria_ec_eco,power_mw,198.043
-leiria_ec_eco,setup_slack_ns,0.072449
-leiria_ec_eco,synth_cells,23142
-leiria_ec_eco,timed_endpoints,29390
-leiria_ec_eco,wire_length_um,562509
+leiria_ec_eco,power_mw,198.008
+leiria_ec_eco,setup_slack_ns,0.069494
+leiria_ec_eco,synth_cells,23611
+leiria_ec_eco,timed_endpoints,29393
+leiria_ec_eco,wire_length_um,560634
 leiria_ec_eco_1100,bench_cycles,140568
 leiria_ec_eco_1100,bench_idle_end_ns,133499
 leiria_ec_eco_1100,bench_idle_start_ns,129863
 leiria_ec_eco_1100,bench_msymbols_per_s,2200.22
-leiria_ec_eco_1100,cell_area_um2,3919.38
+leiria_ec_eco_1100,cell_area_um2,4001.03
 leiria_ec_eco_1100,core_area_um2,28315.2
 leiria_ec_eco_1100,die_area_um2,74614.3
-leiria_ec_eco_1100,excepted_endpoints,2400
+leiria_ec_eco_1100,excepted_endpoints,2338
 leiria_ec_eco_1100,exceptions,18
-leiria_ec_eco_1100,hold_slack_ns,0.002972
+leiria_ec_eco_1100,hold_slack_ns,0.002718
 leiria_ec_eco_1100,max_delays_ns,5.914
 leiria_ec_eco_1100,period_ns,0.909
-leiria_ec_eco_1100,power_mw,218.645
-leiria_ec_eco_1100,setup_slack_ns,0.023449
-leiria_ec_eco_1100,synth_cells,23142
-leiria_ec_eco_1100,timed_endpoints,29390
-leiria_ec_eco_1100,wire_length_um,562509
+leiria_ec_eco_1100,power_mw,218.604
+leiria_ec_eco_1100,setup_slack_ns,0.020494
+leiria_ec_eco_1100,synth_cells,23611
+leiria_ec_eco_1100,timed_endpoints,29393
+leiria_ec_eco_1100,wire_length_um,560634
 tile_engine,bench_cycles,5092
 tile_engine,bench_idle_end_ns,5945.08
 tile_engine,bench_idle_start_ns,1925.08
