@@ -270,8 +270,8 @@ The 1.1 GHz idle figure is that of the frozen layout, which differs from
 the ECO layout only in the ECO's cells.
 
 Release 2.1 redoes the ECO as a metal-only change on new frozen layouts
-with spare modules (recorded run leiria_ec_21, commit 63f9198, whose
-release run is still to come):
+with spare modules (recorded run leiria_ec_21, commit 63f9198, which had
+no release run):
 
 =================================  ====================  ====================
 Figure                             Engine, 995 MHz /     Block, 995 MHz /
@@ -283,6 +283,24 @@ Setup slack, SS, func              +121.2 / +31.8 ps     +72.4 / +23.4 ps
 Hold slack, FF                     +1.8 ps               +3.0 ps
 Static drop                        0.28% / 0.31%         1.97% / 2.18%
 Idle power against workload        not measured          10.38% / 10.33%
+Throughput                         497.51 / 550.06       1990.05 / 2200.22
+                                   Msym/s                Msym/s
+=================================  ====================  ====================
+
+Release 2.2 keeps the engine's layouts and lays the top and its ECO out
+again, with the answer registers kept through ``rst_n`` and the engine's
+views carrying its OCV (recorded run leiria_ec_22, commit d4bcd70):
+
+=================================  ====================  ====================
+Figure                             Engine, 995 MHz /     Block, 995 MHz /
+                                   1.1 GHz               1.1 GHz
+=================================  ====================  ====================
+Spare cells used, cells added      5, none               14, none
+Masks changed                      10 (M2 to M6)         12 (M2 to M7)
+Setup slack, SS, func              +121.2 / +31.8 ps     +69.5 / +20.5 ps
+Hold slack, FF                     +1.8 ps               +2.7 ps
+Static drop                        0.28% / 0.31%         1.97% / 2.18%
+Idle power against workload        not measured          10.29% / 10.23%
 Throughput                         497.51 / 550.06       1990.05 / 2200.22
                                    Msym/s                Msym/s
 =================================  ====================  ====================
@@ -305,11 +323,12 @@ cells are named ``spare_NN_kind_K`` by module, so a script finds them by
 name and place.
 
 =====================================  ==================  ==================
-Figure (frozen layouts)                Engine              Top
+Figure (frozen layouts, run            Engine              Top
+leiria_ec_22)
 =====================================  ==================  ==================
-Modules, spare cells                   24, 408             57, 969
-Share of placed cells, fill left out   2.65%               3.57%
-Worst register distance to a complete  18.95 um            18.87 um
+Modules, spare cells                   24, 408             61, 1,037
+Share of placed cells, fill left out   2.65%               3.76%
+Worst register distance to a complete  18.95 um            19.36 um
 module (x plus y, farthest cell)
 =====================================  ==================  ==================
 
@@ -334,24 +353,24 @@ a cell would be added, moved or resized.
 
 disable_cdf_update takes 5 spares in each engine (the flag flop, its AO22
 and NOR2, the ``BUFx4`` of ``sym_data[21]`` from module 00 and the enable's
-``AND2x2``) and 15 at the top (the two flops, their load terms from
-``AND2x2``, ``AO22x1`` and the inverters, the read-back from two
-``OA22x2`` and a ``NOR2x1`` with the write inverter, and a ``BUFx4`` for
-each side of the strip). Neither needed a spare for hold. After it, each
-engine has 20 complete modules of 24 and the top 52 of 57 (run
-leiria_ec_21):
+``AND2x2``) and 14 at the top (the two flops, their load terms from
+``AND2x2``, ``AO22x1`` and the inverters, the read-back from a
+``NAND2x1``, a ``NOR2x1`` and an ``AO22x1``, the write inverter's
+``NOR2x1``, and a ``BUFx4`` for each side of the strip). Neither needed
+a spare for hold. After it, each engine has 20 complete modules of 24 and
+the top 55 of 61 (run leiria_ec_22):
 
 =========================  =================  =================
 Left after the ECO         Engine             Top
 =========================  =================  =================
-SDFHx1                     23                 55
-BUFx2                      48                 114
-BUFx4                      23                 55
-AND2x2                     23                 54
-AO22x1, NOR2x1             23, 23             55, 55
-OA22x2                     24                 55
-INVx1, INVx3               24, 24             56, 56
-Every other kind           24                 57
+SDFHx1                     23                 59
+BUFx2                      48                 122
+BUFx4                      23                 59
+AND2x2                     23                 59
+AO22x1, NOR2x1             23, 23             58, 59
+NAND2x1                    24                 60
+INVx1, INVx3               24, 24             60, 60
+Every other kind           24                 61
 =========================  =================  =================
 
 The ECO changes 10 masks in the engine (M2 to M6 and V1 to V5) and 12 at

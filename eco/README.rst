@@ -201,10 +201,11 @@ changes no blockage. Its Liberty changes by the new arcs of
 Top
 ~~~
 
-The top takes 15 spares from the modules nearest the registers that they
-feed (in run leiria_ec_21, ``spare_12`` for FRAME_CONFIG[29] and its load
-terms, ``spare_47`` for the frame's copy, ``spare_37`` for the read-back,
-and ``spare_23`` and ``spare_35`` for the rest):
+The top takes 14 spares from the modules nearest the registers that they
+feed (in run leiria_ec_22, ``spare_14`` for FRAME_CONFIG[29], its load
+terms and the copy's inverter, ``spare_60`` and ``spare_17`` for the
+frame's copy, ``spare_41`` for the read-back, and ``spare_19`` and
+``spare_43`` for the buffers):
 
 ============================== ==============================================
 cells                          function
@@ -215,9 +216,12 @@ cells                          function
                                flop's value and bit 29 of the write data in
                                place of bit 28's, and the NOR2 inverting
                                ``wdata[29]``
-``OA22x2`` (two), ``NOR2x1``   bit 29 of the register response: the old two
-                               terms of ``response_data[29]`` with the
-                               FRAME_CONFIG read select added
+``NAND2x1``, ``NOR2x1``,       bit 29 of the register response: the NAND2 of
+``AO22x1``                     the FRAME_CONFIG select that bit 28 reads
+                               INIT_BANK with, the NOR2 of it and the flop's
+                               QN, and the AO22 that ANDs that with the read
+                               flag and ORs in the old window term of
+                               ``response_data[29]`` (both B pins on its net)
 ``SDFHx1``, ``AND2x2``,        the frame's copy in the distributor, which
 ``AO22x1``, ``INVx3``          loads at FRAME_START through the terms of the
                                gate of the distributor's INIT_BANK copy
@@ -233,6 +237,15 @@ AO33), so the script rebuilds its terms: a term of three inputs takes an
 ``AND2x2`` for two of them, and two terms go into an ``AO22x1``. It checks
 that one term takes the register's value and another the write data, and
 that the other inputs reach the core reset's synchronizer.
+
+The answer registers (``response_data``, ``response_error``) keep their
+value through ``rst_n`` and hold it behind a clock gate, so bit 28 loads
+through an AO32 whose three-input term ANDs the FRAME_CONFIG select (two
+inputs) with an AND2 of INIT_BANK and the read flag, and bit 29 through a
+NOR2 of the window data and its select. The script finds that form, or the
+older one in which each bit holds through an inverted OR-AND gate (the
+frozen layouts up to release 2.1, where the answer was reset with the
+domain), and stops on any other.
 
 The D pin of each channel's ``engine_data[21]`` takes the copy. These
 registers load behind the channel's clock gate, so no hold term is needed.

@@ -65,3 +65,11 @@ tile_engine_eco_07,2026-12-25,tile_engine,signoff,121.2,0.0,1.8,,0,2278.3,63f919
 tile_engine_eco_1100_04,2026-12-25,tile_engine,signoff,31.8,0.0,1.8,,0,2278.3,63f9198,release 2.1 metal-only ECO at 1.1 GHz; SIGNOFF PASS
 leiria_ec_eco_07,2026-12-25,leiria_ec,signoff,72.4,0.0,3.0,,0,3919.4,63f9198,release 2.1 metal-only ECO; 15 spares; 0 cells added, removed, resized or moved; 12 masks; SIGNOFF PASS
 leiria_ec_eco_1100_03,2026-12-25,leiria_ec,signoff,23.4,0.0,3.0,,0,3919.4,63f9198,release 2.1 metal-only ECO at 1.1 GHz; SIGNOFF PASS
+tile_engine_14,2026-12-25,tile_engine,signoff,120.2,0.0,1.9,3,0,2278.3,d4bcd70,release 2.2 record; release 2.1's layout rebuilt unchanged; views written with the derates; 501 hold buffers; SIGNOFF PASS
+tile_engine_1100_05,2026-12-25,tile_engine,signoff,31.8,0.0,1.9,3,0,2278.3,d4bcd70,release 2.2 record at 1.1 GHz; drop 0.31%; SIGNOFF PASS
+leiria_ec_22,2026-12-25,leiria_ec,signoff,70.5,0.0,2.7,5,0,4001.0,d4bcd70,release 2.2 record; answer registers out of rst_n; engine views with OCV on their check arcs; 822 hold buffers; idle 10.28%; drop 1.97%; SIGNOFF PASS
+leiria_ec_1100_05,2026-12-25,leiria_ec,signoff,21.5,0.0,2.7,5,0,4001.0,d4bcd70,release 2.2 record at 1.1 GHz; idle 10.22%; drop 2.18%; SIGNOFF PASS
+tile_engine_eco_08,2026-12-25,tile_engine,signoff,121.2,0.0,1.8,,0,2278.3,d4bcd70,release 2.2 metal-only ECO (as 2.1); 0 cells added, removed, resized or moved; SIGNOFF PASS
+tile_engine_eco_1100_05,2026-12-25,tile_engine,signoff,31.8,0.0,1.8,,0,2278.3,d4bcd70,release 2.2 metal-only ECO at 1.1 GHz; SIGNOFF PASS
+leiria_ec_eco_08,2026-12-25,leiria_ec,signoff,69.5,0.0,2.7,,0,4001.0,d4bcd70,release 2.2 metal-only ECO on the new top; 14 spares; 0 cells added, removed, resized or moved; SIGNOFF PASS
+leiria_ec_eco_1100_04,2026-12-25,leiria_ec,signoff,20.5,0.0,2.7,,0,4001.0,d4bcd70,release 2.2 metal-only ECO at 1.1 GHz; SIGNOFF PASS
