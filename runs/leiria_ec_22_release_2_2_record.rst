@@ -162,9 +162,19 @@ What failed or went unchecked
 - ``make boundary-budget`` and the insertion delay were not run on these
   layouts.
 
-Before the change of the register file, the locked bench's ``reset_both``
-run on the same commit with that change taken back is in the section
-below.
+The bench's sweep fails on the register file as it was: ``signoff run
+signoff/leiria_ec.toml --only bench`` on commit 69c771f with the change of
+the register file taken back gave 15 of its 16 items passed and
+``test=reset_both`` failed with 40 errors, each of them a read of ID that
+ended OKAY with 00000000 or a FRAME_START with TILE_COUNT 0 that ended
+OKAY, with ``rst_n`` falling 9.25 to 14.5 ns after the address phase::
+
+   ERROR 132059.950 ns cycle 131403: read of ID with rst_n 9750 ps after its address phase: OKAY with 00000000
+   ERROR 132102.450 ns cycle 131445: FRAME_START with TILE_COUNT 0 and rst_n 9750 ps after its address phase: OKAY
+   summary: 40 errors
+
+With the change, the same run passes in this record's sign-off at both
+grades, with the bench's other runs.
 
 Pictures: the layout picture ``runs/leiria_ec_layout.png`` is of this
 run's top, and ``runs/leiria_ec_22_spares_leiria_ec.svg`` shows the top's
