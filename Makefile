@@ -314,10 +314,10 @@ final-timing: $(foreach mode,$(ENGINE_MODES),$(ENGINE_BUILD)/timing_final_$(mode
 # driving cells, which would name the slow library in every view. The derates
 # stay: the model's setup and hold arcs at the inputs are then timed from
 # derated paths inside the engine (data late and clock early for setup, the
-# reverse for hold), which the top's derates cannot reach, since the timer
-# derates no check arc of a model. Its delay arcs are written without
-# derates, and the top's constraints derate them as those of any cell.
-# scan_en stays free, so that the views keep the scan arcs.
+# reverse for hold), which the top's derates cannot reach, since the derates of
+# cell and net delays reach no check arc. Its delay arcs are written without
+# derates, and the top's constraints derate them as those of any cell. scan_en
+# stays free, so that the views keep the scan arcs.
 ENGINE_VIEW_CORNERS := slow typical fast
 
 $(ENGINE_BUILD)/views/$(ENGINE)_abstract.sdc: $(ENGINE_FLOW_SDC)

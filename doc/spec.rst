@@ -118,9 +118,9 @@ The timing views of the engine and of the block are written from their
 constraints with the derates in them, one corner a session. The setup and
 hold arcs at a view's inputs are thus timed over the derated paths inside
 it (data late and clock early for setup, the reverse for hold), which the
-derates of the level above cannot reach, since the timer derates no check
-arc of a model. The views' delay arcs are written without derates, and the
-level above derates them as those of any cell.
+derates of the level above cannot reach, since the derates of cell and net
+delays reach no check arc. The views' delay arcs are written without
+derates, and the level above derates them as those of any cell.
 
 
 Tile engine

@@ -69,14 +69,14 @@ the older form of release 2.1's layouts.
 
 The timing views of the engine and of the block were written from
 constraints without their derates, on the reasoning that the level above
-derates the views' arcs as those of any cell. The timer derates no check
-arc of a model, and the setup and hold arcs at a view's inputs hold the
-clock insertion and the input paths inside it, so the top timed the engine
-boundary, and a chip the block's, without OCV. Written from the derated
-constraints, the check arcs come from derated paths, and the delay arcs
-are still written without derates, so the level above derates them once.
-Against views written without derates from the same layouts (built from
-the same commit outside the run, with equal figures):
+derates the views' arcs as those of any cell. The derates of cell and net
+delays reach no check arc, and the setup and hold arcs at a view's inputs
+hold the clock insertion and the input paths inside it, so the top timed
+the engine boundary, and a chip the block's, without OCV. Written from the
+derated constraints, the check arcs come from derated paths, and the delay
+arcs are still written without derates, so the level above derates them
+once. Against views written without derates from the same layouts (built
+from the same commit outside the run, with equal figures):
 
 ============================  ======================  ======================
 Arcs                          Engine views            Block views
