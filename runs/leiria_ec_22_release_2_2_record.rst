@@ -184,3 +184,22 @@ leiria_ec_21, whose layout this run rebuilt unchanged.
 .. image:: leiria_ec_22_spares_leiria_ec.svg
    :width: 400
    :alt: The top's 61 spare modules, six of them used by the ECO
+
+Release run
+-----------
+
+The release run, ``make signoff SIGNOFF_RELEASE=1 SIGNOFF_JOBS=7
+THREADS=8`` from a fresh clone of commit 69c771f, which holds this record
+(runs tile_engine_15, tile_engine_1100_06, leiria_ec_23,
+leiria_ec_1100_06, tile_engine_eco_09, tile_engine_eco_1100_06,
+leiria_ec_eco_09 and leiria_ec_eco_1100_05), rebuilt every layout and gave
+SIGNOFF PASS on all eight configurations under the release bars, each
+with its record check passed and the same setup and hold slacks and cell
+areas as this run::
+
+   SIGNOFF PASS tile_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS leiria_ec: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS leiria_ec_eco_1100: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+Its last step, the own checks, was stopped before its end, so the own
+checks of this record stand for release 2.2.

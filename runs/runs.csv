@@ -73,3 +73,11 @@ tile_engine_eco_08,2026-12-25,tile_engine,signoff,121.2,0.0,1.8,,0,2278.3,d4bcd7
 tile_engine_eco_1100_05,2026-12-25,tile_engine,signoff,31.8,0.0,1.8,,0,2278.3,d4bcd70,release 2.2 metal-only ECO at 1.1 GHz; SIGNOFF PASS
 leiria_ec_eco_08,2026-12-25,leiria_ec,signoff,69.5,0.0,2.7,,0,4001.0,d4bcd70,release 2.2 metal-only ECO on the new top; 14 spares; 0 cells added, removed, resized or moved; SIGNOFF PASS
 leiria_ec_eco_1100_04,2026-12-25,leiria_ec,signoff,20.5,0.0,2.7,,0,4001.0,d4bcd70,release 2.2 metal-only ECO at 1.1 GHz; SIGNOFF PASS
+tile_engine_15,2026-12-26,tile_engine,signoff,120.2,0.0,1.9,3,0,2278.3,69c771f,release 2.2 release run; SIGNOFF PASS under the release bars
+tile_engine_1100_06,2026-12-26,tile_engine,signoff,31.8,0.0,1.9,3,0,2278.3,69c771f,release 2.2 release run at 1.1 GHz; SIGNOFF PASS
+leiria_ec_23,2026-12-26,leiria_ec,signoff,70.5,0.0,2.7,5,0,4001.0,69c771f,release 2.2 release run; same slacks and area as leiria_ec_22; SIGNOFF PASS
+leiria_ec_1100_06,2026-12-26,leiria_ec,signoff,21.5,0.0,2.7,5,0,4001.0,69c771f,release 2.2 release run at 1.1 GHz; SIGNOFF PASS
+tile_engine_eco_09,2026-12-26,tile_engine,signoff,121.2,0.0,1.8,,0,2278.3,69c771f,release 2.2 release run of the ECO; SIGNOFF PASS
+tile_engine_eco_1100_06,2026-12-26,tile_engine,signoff,31.8,0.0,1.8,,0,2278.3,69c771f,release 2.2 release run of the ECO at 1.1 GHz; SIGNOFF PASS
+leiria_ec_eco_09,2026-12-26,leiria_ec,signoff,69.5,0.0,2.7,,0,4001.0,69c771f,release 2.2 release run of the ECO; SIGNOFF PASS
+leiria_ec_eco_1100_05,2026-12-26,leiria_ec,signoff,20.5,0.0,2.7,,0,4001.0,69c771f,release 2.2 release run of the ECO at 1.1 GHz; SIGNOFF PASS
